@@ -1,0 +1,7 @@
+# Reference model vectors
+
+PYTHON ?= python3
+
+.PHONY: vectors
+vectors:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/che_vectors.py --out tests/cases
