@@ -1,0 +1,89 @@
+# che_node flow
+
+NODE := che_node
+NODE_BUILD := build/$(NODE)
+NODE_STAMPS := $(NODE_BUILD)/stamps
+NODE_LOGS := $(NODE_BUILD)/logs
+NODE_FLOW := flow/node
+NODE_TILE_VIEWS := build/che_tile/views
+
+# Sources
+NODE_RTL := $(sort $(wildcard rtl/*.sv))
+NODE_SDC := constraints/che_node_func.sdc
+NODE_COMMON := flow/common/platform.tcl flow/common/rc.tcl flow/common/checks.tcl flow/scan/scan.tcl \
+	$(NODE_FLOW)/read_views.tcl $(NODE_FLOW)/scan_chains.tcl
+
+# Macro views: the kit's SRAMs and the tile's own
+NODE_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+NODE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(NODE_TILE_VIEWS)/che_tile.lef
+NODE_MACRO_LIBS := $(NODE_SRAM_LIBS) $(NODE_TILE_VIEWS)/che_tile_ss.lib
+
+# Settings by stage
+NODE_PERIOD := 813.8
+NODE_TILE_CHANNEL := 12.0
+NODE_ROW_CHANNEL := 17.0
+NODE_NOTCH_WIDTH := 0.40
+NODE_NOTCH_HEIGHT := 0.45
+NODE_MACRO_HALO := 1.0
+NODE_SRAM_STRIP := 6.0
+NODE_EDGE_FENCE := 20.0
+NODE_MESH_WIDTH := 2.0
+NODE_PLACE_DENSITY := 0.60
+NODE_TOP_LAYER := M7
+
+NODE_FLOORPLAN_SETTINGS := NODE_TILE_CHANNEL=$(NODE_TILE_CHANNEL) NODE_ROW_CHANNEL=$(NODE_ROW_CHANNEL) \
+	NODE_NOTCH_WIDTH=$(NODE_NOTCH_WIDTH) NODE_NOTCH_HEIGHT=$(NODE_NOTCH_HEIGHT) \
+	NODE_MACRO_HALO=$(NODE_MACRO_HALO) NODE_SRAM_STRIP=$(NODE_SRAM_STRIP) NODE_EDGE_FENCE=$(NODE_EDGE_FENCE)
+NODE_PDN_SETTINGS := NODE_MACRO_HALO=$(NODE_MACRO_HALO) NODE_MESH_WIDTH=$(NODE_MESH_WIDTH)
+NODE_PLACE_SETTINGS := NODE_PLACE_DENSITY=$(NODE_PLACE_DENSITY) NODE_TOP_LAYER=$(NODE_TOP_LAYER)
+
+NODE_ENV := DESIGN=$(NODE) BUILD_DIR=$(NODE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) NODE_FLOW=$(NODE_FLOW) NODE_SDC=$(NODE_SDC) NODE_RTL="$(NODE_RTL)" \
+	NODE_SRAM_LIBS="$(NODE_SRAM_LIBS)" NODE_MACRO_LEFS="$(NODE_MACRO_LEFS)" NODE_MACRO_LIBS="$(NODE_MACRO_LIBS)"
+
+# Run one openroad stage script with its log
+node_openroad = $(NODE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(NODE_FLOW)/$(2).tcl 2>&1 | tee $(NODE_LOGS)/$(3).log
+
+.PHONY: node-synth node-floorplan node-place node-check node-clean
+
+node-synth: $(NODE_BUILD)/1_synth.v
+node-floorplan: $(NODE_BUILD)/2_floorplan.odb
+node-place: $(NODE_BUILD)/3_place.odb
+
+$(NODE_LOGS):
+	mkdir -p $@
+
+# Stamps hold the hash of each stage's inputs and settings, and change only with their content
+$(NODE_STAMPS)/synth: $(NODE_RTL) $(NODE_FLOW)/synth.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
+	@STAMP_SETTINGS="$(NODE_PERIOD) $(NODE_SRAM_LIBS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(NODE_STAMPS)/floorplan: $(NODE_BUILD)/1_synth.v $(NODE_FLOW)/floorplan.tcl $(NODE_COMMON) $(NODE_SDC) \
+		$(NODE_MACRO_LEFS) $(NODE_MACRO_LIBS) FORCE
+	@STAMP_SETTINGS="$(NODE_FLOORPLAN_SETTINGS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(NODE_STAMPS)/pdn: $(NODE_BUILD)/2_1_floorplan.odb $(NODE_FLOW)/pdn.tcl $(NODE_COMMON) FORCE
+	@STAMP_SETTINGS="$(NODE_PDN_SETTINGS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(NODE_STAMPS)/place: $(NODE_BUILD)/2_floorplan.odb $(NODE_FLOW)/place.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
+	@STAMP_SETTINGS="$(NODE_PLACE_SETTINGS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+# Stages
+$(NODE_BUILD)/1_synth.v: $(NODE_STAMPS)/synth | $(NODE_LOGS)
+	$(NODE_ENV) NODE_CLOCK_PERIOD=$(NODE_PERIOD) $(YOSYS) -c $(NODE_FLOW)/synth.tcl 2>&1 | tee $(NODE_LOGS)/1_synth.log
+
+$(NODE_BUILD)/2_1_floorplan.odb: $(NODE_STAMPS)/floorplan | $(NODE_LOGS)
+	$(call node_openroad,$(NODE_FLOORPLAN_SETTINGS),floorplan,2_1_floorplan)
+
+$(NODE_BUILD)/2_floorplan.odb: $(NODE_STAMPS)/pdn | $(NODE_LOGS)
+	$(call node_openroad,$(NODE_PDN_SETTINGS),pdn,2_2_pdn)
+
+$(NODE_BUILD)/3_place.odb: $(NODE_STAMPS)/place | $(NODE_LOGS)
+	$(call node_openroad,$(NODE_PLACE_SETTINGS),place,3_place)
+
+# Hold the placed node and tile to the floorplan and scan targets
+node-check: $(NODE_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --node $(NODE_BUILD)/3_place.odb --tile build/che_tile/3_place.odb
+
+node-clean:
+	rm -rf $(NODE_BUILD)

@@ -1,0 +1,372 @@
+# Node floorplan
+source $::env(NODE_FLOW)/read_views.tcl
+stage_start floorplan
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design che_node
+source flow/common/rc.tcl
+read_constraints $::env(NODE_SDC)
+
+# Swap every flop for its scan twin and chain them, so that every SI is driven
+# The chains are stitched again by location after global placement.
+source $::env(NODE_FLOW)/scan_chains.tcl
+scan_swap scan_en
+stitch_node_chains
+
+# Stop on an endpoint that no constraint reaches
+# The resets carry a maximum delay in place of an input delay, so that check is left out.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "check_setup failed in floorplan"
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Snap up or down to a grid in um
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Find the macros by master
+set tiles {}
+set estimate_srams {}
+set gram_srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "che_tile"} {
+    if {![regexp {(?:u_tile_|g_tile\\?\[)(\d+)} [$inst getName] -> index]} {
+      error "tile [$inst getName] carries no tile index in its name"
+    }
+    dict set tiles $index $inst
+  } elseif {$master eq "fakeram_256x128"} {
+    lappend estimate_srams $inst
+  } elseif {$master eq "fakeram_256x64"} {
+    lappend gram_srams $inst
+  }
+}
+if {[dict size $tiles] != 16 || [llength $estimate_srams] != 2 || [llength $gram_srams] != 4} {
+  error "expected 16 tiles, 2 estimate SRAMs and 4 Gram SRAMs, found [dict size $tiles], [llength $estimate_srams] and [llength $gram_srams]"
+}
+set estimate_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $estimate_srams]
+set gram_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gram_srams]
+
+# Measure the tile and check that its pins face north
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set pin_sum 0.0
+set pin_count 0
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set box [$mterm getBBox]
+  set pin_sum [expr {$pin_sum + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  incr pin_count
+}
+if {$pin_count == 0 || $pin_sum / $pin_count < 0.9 * $tile_height} {
+  error "che_tile signal pins must lie on its north edge"
+}
+
+# Derive the outline from the tile
+# Grids: x on sites and the M3 and M5 tracks (0.432 um), y on rows and the M4
+# tracks (2.16 um). The core sits one 2.16 um margin inside the die, so the
+# edge rails keep their vias.
+set x_grid 0.432
+set y_grid 2.16
+set margin_um 2.16
+set channel $::env(NODE_TILE_CHANNEL)
+set row_channel $::env(NODE_ROW_CHANNEL)
+set notch_width_share $::env(NODE_NOTCH_WIDTH)
+set notch_height_share $::env(NODE_NOTCH_HEIGHT)
+set tile_pitch [snap_down [expr {$tile_width + $channel}] $x_grid]
+set channel [expr {$tile_pitch - $tile_width}]
+set west_width [expr {7 * $tile_pitch - $channel}]
+set notch_x [expr {$west_width + 2 * $margin_um}]
+set die_width [snap [expr {$notch_x / (1.0 - $notch_width_share)}] $x_grid]
+set east_width [expr {2 * $tile_width + $channel}]
+set hub_x0 $notch_x
+set hub_x1 [expr {$die_width - $margin_um - $east_width}]
+set die_height [snap [expr {2 * $tile_height + $row_channel + 2 * $margin_um}] $y_grid]
+set row_channel [expr {$die_height - 2 * $tile_height - 2 * $margin_um}]
+set row_channel_y0 [expr {$margin_um + $tile_height}]
+set notch_y [snap [expr {(1.0 - $notch_height_share) * $die_height}] $y_grid]
+set strip_height [expr {$notch_y - $margin_um - $row_channel_y0}]
+
+puts "Outline derivation (um):"
+puts [format "  tile                      %.3f x %.3f (pins north)" $tile_width $tile_height]
+puts [format "  tile pitch                %.3f = tile + channel %.3f (at most 12)" $tile_pitch $channel]
+puts [format "  west leg                  %.3f = 7 tiles + 6 channels, plus 2 x %.2f core margin" $west_width $margin_um]
+puts [format "  die width W               %.3f = west leg / (1 - %.2f notch share)" $die_width $notch_width_share]
+puts [format "  east tiles L7, L8         %.3f = 2 tiles + channel" $east_width]
+puts [format "  hub                       x %.3f to %.3f, %.3f wide, %.3f tall" $hub_x0 $hub_x1 [expr {$hub_x1 - $hub_x0}] [expr {$notch_y - 2 * $margin_um}]]
+puts [format "  die height H              %.3f = 2 tiles + row channel %.3f + 2 margins" $die_height $row_channel]
+puts [format "  notch                     x >= %.3f, y >= %.3f (%.1f%% of W, %.1f%% of H)" $notch_x $notch_y [expr {100.0 * ($die_width - $notch_x) / $die_width}] [expr {100.0 * ($die_height - $notch_y) / $die_height}]]
+puts [format "  strip under the notch     %.3f tall" $strip_height]
+puts [format "  bounding box              %.3f x %.3f, %.2f:1, die area %.0f um2" $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]]
+
+# Keep the outline for the later stages and the floorplan check
+set file [open $::env(BUILD_DIR)/outline.tcl w]
+foreach name {die_width die_height notch_x notch_y margin_um tile_width tile_height tile_pitch channel row_channel row_channel_y0 hub_x0 hub_x1 strip_height} {
+  puts $file [list set $name [set $name]]
+}
+close $file
+
+# Stop on an outline that breaks the plan
+if {$channel > 12.0} {
+  error "tile channel $channel um exceeds 12 um"
+}
+if {$row_channel < 14.0 || $strip_height < 14.0} {
+  error "row channel ($row_channel um) and strip ($strip_height um) need 14 um for tapped rows"
+}
+if {$notch_y - 2 * $margin_um < 2 * 84.0 + 8.0} {
+  error "hub height cannot stack the two estimate SRAMs"
+}
+
+# Create the L-shaped die, its core, rows and tracks
+set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set inner_x [expr {$die_width - $margin_um}]
+set inner_y [expr {$die_height - $margin_um}]
+set inner_notch_x [expr {$notch_x - $margin_um}]
+set inner_notch_y [expr {$notch_y - $margin_um}]
+set core [list $margin_um $margin_um $inner_x $margin_um $inner_x $inner_notch_y \
+  $inner_notch_x $inner_notch_y $inner_notch_x $inner_y $margin_um $inner_y]
+initialize_floorplan -site $platform_site -die_area $die -core_area $core
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the west-leg tiles: U0 to U6 mirrored above the row channel, L0 to L6 below it
+for {set column 0} {$column < 7} {incr column} {
+  set x [expr {$margin_um + $column * $tile_pitch}]
+  place_macro -macro_name [[dict get $tiles $column] getName] \
+    -location [list $x [expr {$inner_y - $tile_height}]] -orientation MX
+  place_macro -macro_name [[dict get $tiles [expr {$column + 7}]] getName] \
+    -location [list $x $margin_um] -orientation R0
+}
+
+# Place L7 and L8 east of the hub, under the strip
+place_macro -macro_name [[dict get $tiles 14] getName] -location [list $hub_x1 $margin_um] -orientation R0
+place_macro -macro_name [[dict get $tiles 15] getName] \
+  -location [list [expr {$inner_x - $tile_width}] $margin_um] -orientation R0
+
+# Place the hub SRAMs in four columns one bump pitch apart, pins west
+# Estimate SRAMs sit in the two west columns, the upper one beside the row
+# channel. Gram SRAMs fill the two east columns, facing the merge logic
+# between them, so no 50 um bump cell carries two SRAMs.
+set sram_width 16.72
+set sram_strip $::env(NODE_SRAM_STRIP)
+set macro_halo $::env(NODE_MACRO_HALO)
+set hub_margin [expr {$sram_strip + $macro_halo + 4.0}]
+set column_step [expr {min(50.0, ($hub_x1 - $hub_x0 - 2 * $hub_margin - $sram_width) / 3.0)}]
+set sram_places {}
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [snap [expr {$hub_x0 + $hub_margin + $column * $column_step}] $x_grid]
+}
+set top_y [expr {$inner_notch_y - $hub_margin}]
+lappend sram_places [lindex $estimate_srams 0] [lindex $column_x 0] [expr {$top_y - 84.0}]
+lappend sram_places [lindex $estimate_srams 1] [lindex $column_x 1] [expr {$margin_um + $hub_margin}]
+lappend sram_places [lindex $gram_srams 0] [lindex $column_x 2] [expr {$top_y - 42.0}]
+lappend sram_places [lindex $gram_srams 1] [lindex $column_x 2] [expr {$margin_um + $hub_margin}]
+lappend sram_places [lindex $gram_srams 2] [lindex $column_x 3] [expr {$top_y - 42.0 - 50.0}]
+lappend sram_places [lindex $gram_srams 3] [lindex $column_x 3] [expr {$margin_um + $hub_margin + 50.0}]
+foreach {inst x y} $sram_places {
+  place_macro -macro_name [$inst getName] -location [list $x [snap $y $y_grid]] -orientation R0
+}
+
+# Keep cells off the macro edges, and fix the macros
+set margin [ord::microns_to_dbu $macro_halo]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  odb::dbBox_create $inst $margin $margin $margin $margin
+  $inst setPlacementStatus FIRM
+}
+
+# Reserve a strip at each SRAM's pin edge for its hold buffers
+# The blockage is soft, so the global placer keeps top logic out while the
+# legalizer and timing repair may still put buffers there.
+foreach {inst x y} $sram_places {
+  set box [$inst getBBox]
+  set strip_x1 [expr {[$box xMin] - $margin}]
+  set strip_x0 [expr {$strip_x1 - [ord::microns_to_dbu $sram_strip]}]
+  set strip [odb::dbBlockage_create $block $strip_x0 [$box yMin] $strip_x1 [$box yMax]]
+  $strip setSoft
+}
+
+# Check every macro: inside the die box, on the grid, clear of the others, and out of the notch
+check_macros
+set notch_x_dbu [ord::microns_to_dbu $notch_x]
+set notch_y_dbu [ord::microns_to_dbu $notch_y]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $notch_x_dbu && [$box yMax] > $notch_y_dbu} {
+    error "macro [$inst getName] overlaps the notch"
+  }
+}
+
+# Cut rows around the macros and add taps; channel rows get taps at both ends
+tapcell -distance 25 \
+  -tapcell_master $platform_tap_cell -endcap_master $platform_tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place pins evenly on tracks along one stretch of an edge
+# Each pin is 96 nm long, which meets the minimum area, and lies wholly inside the die.
+proc place_pin_group {ports edge from to} {
+  set count [llength $ports]
+  if {$count == 0} return
+  set pitch 0.048
+  set offset 0.012
+  set inset 0.048
+  if {$edge in {west east}} {
+    set layer M4
+    set size {0.096 0.024}
+  } else {
+    set layer M5
+    set size {0.024 0.096}
+  }
+  set first [expr {ceil(($from - $offset) / $pitch)}]
+  set last [expr {floor(($to - $offset) / $pitch)}]
+  set step [expr {int(($last - $first) / $count)}]
+  if {$step < 2} {
+    error "$count pins do not fit on the $edge edge from $from to $to um"
+  }
+  set track [expr {$first + int(($last - $first - $step * ($count - 1)) / 2)}]
+  foreach port $ports {
+    set along [expr {$offset + $track * $pitch}]
+    switch $edge {
+      west  { set location [list $inset $along] }
+      east  { set location [list [expr {$::die_width - $inset}] $along] }
+      north { set location [list $along [expr {$::die_height - $inset}]] }
+      notch { set location [list $along [expr {$::notch_y - $inset}]] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    set track [expr {$track + $step}]
+  }
+}
+
+# Group the ports by prefix
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Chain in and the core scan ports on the west edge, along the row channel
+set west_ports [concat [ports_matching chain_in_*] [ports_matching scan_en] [ports_matching scan_mode]]
+foreach bit [ports_matching {scan_in\[*\]}] {
+  if {$bit ne "scan_in\[16\]"} { lappend west_ports $bit }
+}
+foreach bit [ports_matching {scan_out\[*\]}] {
+  if {$bit ne "scan_out\[16\]"} { lappend west_ports $bit }
+}
+place_pin_group $west_ports west [expr {$row_channel_y0 + 1.0}] [expr {$row_channel_y0 + $row_channel - 1.0}]
+
+# Chain out on the east edge of the lower leg, along the strip
+place_pin_group [ports_matching chain_out_*] east [expr {$row_channel_y0 + 1.0}] [expr {$notch_y - $margin_um - 1.0}]
+
+# Register port, its clock and reset and the configuration chain on the north
+# edge, over the channel between U5 and U6 that leads down to the hub
+set register_ports [concat [ports_matching reg_*] cfg_clk cfg_rst_n {scan_in[16]} {scan_out[16]}]
+set register_x0 [expr {$margin_um + 5 * $tile_pitch + $tile_width + $macro_halo}]
+place_pin_group $register_ports north $register_x0 [expr {$margin_um + 6 * $tile_pitch - $macro_halo}]
+
+# Pilot bus on the notch's south edge, with clk and rst_n over the hub centre
+set hub_centre [expr {($hub_x0 + $hub_x1) / 2.0}]
+place_pin_group {clk rst_n} notch [expr {$hub_centre - 0.5}] [expr {$hub_centre + 0.5}]
+set pilot_ports [ports_matching pilot_*]
+set pilot_west [expr {int([llength $pilot_ports] * ($hub_centre - $hub_x0) / ($die_width - $hub_x0))}]
+place_pin_group [lrange $pilot_ports 0 [expr {$pilot_west - 1}]] notch [expr {$hub_x0 + 1.0}] [expr {$hub_centre - 1.0}]
+place_pin_group [lrange $pilot_ports $pilot_west end] notch [expr {$hub_centre + 1.0}] [expr {$die_width - $margin_um - 1.0}]
+
+# Keep the chain input and credit registers at the west end of the row channel
+# The 440 ps chain budget leaves about 300 ps from the pin to the register, so
+# they must sit at the edge rather than beside the merge in the hub. The
+# registers are found from the chain_in_* port nets, through one gate.
+set edge_flops {}
+foreach port [ports_matching chain_in_*] {
+  set port_net [[$block findBTerm $port] getNet]
+  set nets [list $port_net]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+        lappend nets [$other getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}} {
+        dict set edge_flops [$inst getName] $inst
+      }
+    }
+  }
+}
+if {[dict size $edge_flops] < [llength [ports_matching chain_in_*]]} {
+  error "found only [dict size $edge_flops] chain-in registers"
+}
+
+# Place them by hand in the rows there and fix them, since a placement region
+# this small makes the global placer diverge (GPL-0304)
+set fence_x0 [ord::microns_to_dbu [expr {$margin_um + 1.0}]]
+set fence_x1 [ord::microns_to_dbu [expr {$margin_um + $::env(NODE_EDGE_FENCE)}]]
+set fence_y0 [ord::microns_to_dbu [expr {$row_channel_y0 + $macro_halo}]]
+set fence_y1 [ord::microns_to_dbu [expr {$row_channel_y0 + $row_channel - $macro_halo}]]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box xMin] < $fence_x1 && [$box xMax] > $fence_x0 && [$box yMin] < $fence_y1 && [$box yMax] > $fence_y0} {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set pending [lsort -dictionary [dict keys $edge_flops]]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $fence_y0 || [$row_box yMax] > $fence_y1 || [$row_box xMin] > $fence_x0 || [$row_box xMax] < $fence_x1} continue
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + (($fence_x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  while {[llength $pending] && $x < $fence_x1} {
+    set inst [dict get $edge_flops [lindex $pending 0]]
+    set width [[$inst getMaster] getWidth]
+    set clear 1
+    foreach box $taken {
+      if {$x < [lindex $box 2] && [lindex $box 0] < $x + $width && [$row_box yMin] < [lindex $box 3] && [lindex $box 1] < [$row_box yMax]} {
+        set clear 0
+      }
+    }
+    if {$clear && $x + $width <= $fence_x1} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
+      set pending [lrange $pending 1 end]
+      set x [expr {$x + $width + 4 * $site_width}]
+    } else {
+      set x [expr {$x + $site_width}]
+    }
+  }
+}
+if {[llength $pending]} {
+  error "[llength $pending] chain-in registers found no room at the west edge"
+}
+puts [format "fixed %d chain-in registers at the west end of the row channel" [dict size $edge_flops]]
+
+# Stop on a port left unplaced
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [$bterm getName] has no pin"
+  }
+}
+
+write_checkpoint 2_1_floorplan.odb

@@ -1,0 +1,60 @@
+# Node placement
+source $::env(NODE_FLOW)/read_views.tcl
+source $::env(NODE_FLOW)/scan_chains.tcl
+stage_start place
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+source flow/common/rc.tcl
+read_constraints $::env(NODE_SDC)
+setup_routing $::env(NODE_TOP_LAYER)
+set_platform_dont_use
+set block [ord::get_db_block]
+
+# Place roughly, then stitch the scan chains again by location
+# This comes before any buffer exists, since the stitch removes the drivers of
+# old chain ends.
+global_placement -skip_io -density $::env(NODE_PLACE_DENSITY)
+stitch_node_chains
+
+# Buffer every port, so that each switching port has a driver of its own
+buffer_ports
+
+# Place the top logic, weighting nets by slack
+global_placement -timing_driven -density $::env(NODE_PLACE_DENSITY) -pad_left 1 -pad_right 1
+write_checkpoint 3_1_place_gp.odb
+
+# Repair slew, load and fanout on the placed wires, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 4
+
+# Legalize, then check that nothing is left unconstrained or unplaced
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# Stop on an endpoint that no constraint reaches, now that the chains drive every SI
+# The resets carry a maximum delay in place of an input delay, so that check is left out.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+  error "check_setup failed in place"
+}
+
+# Report setup at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_stage
+
+# Count the placed cells
+set cells 0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+  incr cells
+  if {[string match SDFH* [$master getName]]} {
+    incr flops
+  }
+}
+puts "placed standard cells: $cells, of which scan flops: $flops"
+
+write_checkpoint 3_place.odb
+write_verilog $::env(BUILD_DIR)/3_place.v

@@ -1,0 +1,81 @@
+# che_tile flow
+
+TILE := che_tile
+TILE_BUILD := build/$(TILE)
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_VIEWS := $(TILE_BUILD)/views
+
+# Sources
+TILE_RTL_LIST := flow/tile/che_tile.f
+TILE_RTL := $(shell grep -v '^\#' $(TILE_RTL_LIST))
+TILE_SDC := constraints/che_tile_func.sdc constraints/che_tile.sdc
+TILE_COMMON := flow/common/platform.tcl flow/common/rc.tcl flow/common/checks.tcl
+TILE_SCAN := flow/scan/scan.tcl
+
+# Settings by stage
+TILE_PERIOD := 813.8
+TILE_WIDTH := 54.0
+TILE_UTILIZATION := 0.58
+TILE_AREA_GROWTH := 1.2
+TILE_PLACE_DENSITY := 0.62
+TILE_TOP_LAYER := M5
+TILE_CORNERS := ss tt ff
+TILE_VIEW_SOURCE := 3_place.odb
+
+TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC_FILES="$(TILE_SDC)" TOP_LAYER=$(TILE_TOP_LAYER)
+
+# Run one openroad stage script with its log
+tile_openroad = $(TILE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit flow/tile/$(2).tcl 2>&1 | tee $(TILE_LOGS)/$(3).log
+
+.PHONY: tile-synth tile-floorplan tile-ci tile-place tile-views tile-clean
+
+tile-synth: $(TILE_BUILD)/1_synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-ci: $(TILE_BUILD)/3_global_place.odb
+tile-place: $(TILE_BUILD)/3_place.odb
+tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+
+$(TILE_LOGS) $(TILE_VIEWS):
+	mkdir -p $@
+
+# Stamps hold the hash of each stage's inputs and settings, and change only with their content
+$(TILE_STAMPS)/synth: $(TILE_RTL_LIST) $(TILE_RTL) flow/tile/synth.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
+	@STAMP_SETTINGS="$(TILE_PERIOD)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_STAMPS)/floorplan: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SCAN) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_WIDTH) $(TILE_UTILIZATION) $(TILE_AREA_GROWTH)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_STAMPS)/global_place: $(TILE_BUILD)/2_floorplan.odb flow/tile/global_place.tcl $(TILE_COMMON) $(TILE_SCAN) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_PLACE_DENSITY) $(TILE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_STAMPS)/place: $(TILE_BUILD)/3_global_place.odb flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_STAMPS)/views: $(TILE_BUILD)/$(TILE_VIEW_SOURCE) flow/tile/views.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_VIEW_SOURCE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+# Stages
+$(TILE_BUILD)/1_synth.v: $(TILE_STAMPS)/synth | $(TILE_LOGS)
+	$(TILE_ENV) RTL_LIST=$(TILE_RTL_LIST) CLOCK_PERIOD=$(TILE_PERIOD) \
+		$(YOSYS) -c flow/tile/synth.tcl 2>&1 | tee $(TILE_LOGS)/1_synth.log
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_STAMPS)/floorplan | $(TILE_LOGS)
+	$(call tile_openroad,TILE_WIDTH=$(TILE_WIDTH) TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_AREA_GROWTH=$(TILE_AREA_GROWTH),floorplan,2_floorplan)
+
+$(TILE_BUILD)/3_global_place.odb: $(TILE_STAMPS)/global_place | $(TILE_LOGS)
+	$(call tile_openroad,PLACE_DENSITY=$(TILE_PLACE_DENSITY),global_place,3_global_place)
+
+$(TILE_BUILD)/3_place.odb: $(TILE_STAMPS)/place | $(TILE_LOGS)
+	$(call tile_openroad,,place,3_place)
+
+# Views, one corner a session so each Liberty keeps its own clock-to-output
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_STAMPS)/views | $(TILE_LOGS) $(TILE_VIEWS)
+	$(call tile_openroad,VIEW=$* VIEW_SOURCE=$(TILE_BUILD)/$(TILE_VIEW_SOURCE),views,views_$*)
+
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_STAMPS)/views | $(TILE_LOGS) $(TILE_VIEWS)
+	$(call tile_openroad,VIEW=lef VIEW_SOURCE=$(TILE_BUILD)/$(TILE_VIEW_SOURCE),views,views_lef)
+
+tile-clean:
+	rm -rf $(TILE_BUILD)

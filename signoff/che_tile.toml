@@ -1,0 +1,32 @@
+# Tile sign-off
+include = "signoff/che_tile.limits.toml"
+design = "designs/che_tile.json"
+
+[files]
+synth = "build/che_tile/1_synth.v"
+odb = "build/che_tile/3_place.odb"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/che_tile_func.sdc", "constraints/che_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/che_tile_shift.sdc", "constraints/che_tile.sdc"]
+
+# Tile port budgets: 60% of the core period outside the tile, from the specification's tile sizing
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.488]
+output_ns = [0.0, 0.488]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
+
+# Scan chain stitched by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the tile's scan chain is stitched after synthesis, and the RTL ties scan_out to 0"

@@ -1,0 +1,1806 @@
+// Node testbench
+module che_node_tb;
+
+  // Slot and chain sizes
+  localparam int BEATS = 512;
+  localparam int ENTRIES = 288;
+  localparam int TILES = 16;
+  localparam int USERS = 8;
+  localparam int GROUPS = 8;
+  localparam int PAIRS = 36;
+  localparam int CREDITS = 16;
+  localparam int CREDIT_WAIT = 64;
+  localparam int RESET_CYCLES = 16;
+  localparam int CFG_RESET_CYCLES = 4;
+  localparam logic [8:0] MARKER = 9'd511;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDR_COMMAND = 16'h0008;
+  localparam logic [15:0] ADDR_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_SLOT_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h0020;
+  localparam logic [31:0] ID_VALUE = 32'h0CE0_0100;
+
+  // Vector cases, stored one after another by slot
+  localparam int CASES = 4;
+  localparam int MAX_SLOTS = 11;
+  localparam int WORKLOAD = 0;
+  localparam int CORNERS = 1;
+  localparam int SATURATE = 2;
+  localparam int FLAT = 3;
+
+  // Upstream block kinds
+  localparam int BLOCK_SLOT = 0;
+  localparam int BLOCK_MARKER = 1;
+  localparam int BLOCK_JUNK = 2;
+
+  // Owners of the settings lock
+  localparam int LOCK_FREE = 0;
+  localparam int LOCK_PILOT = 1;
+  localparam int LOCK_REGISTER = 2;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         pilot_valid;
+  logic         pilot_first;
+  logic [383:0] pilot_data;
+  logic         pilot_ready;
+  logic         chain_in_valid;
+  logic [63:0]  chain_in_delta;
+  logic [8:0]   chain_in_index;
+  logic         chain_in_credit;
+  logic         chain_out_valid;
+  logic [63:0]  chain_out_delta;
+  logic [8:0]   chain_out_index;
+  logic         chain_out_credit;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  che_node dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_clk          (cfg_clk),
+    .cfg_rst_n        (cfg_rst_n),
+    .pilot_valid      (pilot_valid),
+    .pilot_first      (pilot_first),
+    .pilot_data       (pilot_data),
+    .pilot_ready      (pilot_ready),
+    .chain_in_valid   (chain_in_valid),
+    .chain_in_delta   (chain_in_delta),
+    .chain_in_index   (chain_in_index),
+    .chain_in_credit  (chain_in_credit),
+    .chain_out_valid  (chain_out_valid),
+    .chain_out_delta  (chain_out_delta),
+    .chain_out_index  (chain_out_index),
+    .chain_out_credit (chain_out_credit),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Run state and error reporting
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint cfg_cycle;
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors == 30)
+      $display("further errors not printed");
+  endfunction
+
+  // Clocks
+  real clk_period_ns;
+  real cfg_period_ns;
+  real cfg_phase_ns;
+
+  initial begin
+    clk = 1'b0;
+    clk_period_ns = 0.8138;
+    if ($value$plusargs("period_ns=%f", clk_period_ns))
+      $display("clk period %0.4f ns", clk_period_ns);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    cfg_period_ns = 10.0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    cfg_phase_ns = real'($urandom_range(9999, 0)) / 1000.0;
+    #(cfg_phase_ns);
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // Vectors
+  logic [383:0] vec_pilots [MAX_SLOTS * BEATS];
+  logic [23:0]  vec_thresholds [MAX_SLOTS * USERS];
+  logic [23:0]  vec_estimates [MAX_SLOTS * TILES * USERS * GROUPS];
+  logic [63:0]  vec_upstream [MAX_SLOTS * ENTRIES];
+  logic [63:0]  vec_local [MAX_SLOTS * ENTRIES];
+  logic [63:0]  vec_merged [MAX_SLOTS * ENTRIES];
+  logic [63:0]  vec_gram [MAX_SLOTS * ENTRIES];
+  logic [63:0]  vec_merged_head [MAX_SLOTS * ENTRIES];
+  logic [63:0]  vec_gram_head [MAX_SLOTS * ENTRIES];
+  int case_base [CASES];
+  int case_slots [CASES];
+  string case_names [CASES];
+  int pair_i [PAIRS];
+  int pair_j [PAIRS];
+
+  function automatic int count_values(input string path);
+    int fd;
+    int count;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    count = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      if (line.len() >= 2 && line.substr(0, 1) != "//")
+        count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  // Read one vector file of a case into its slots
+  task automatic load_file(input int case_id, input string name, input int per_slot);
+    string path;
+    int count;
+    int first;
+    int last;
+    path = {"tests/cases/", case_names[case_id], "/", name, ".hex"};
+    count = count_values(path);
+    if (count != case_slots[case_id] * per_slot) begin
+      fail($sformatf("%s holds %0d values, expected %0d", path, count, case_slots[case_id] * per_slot));
+      finish_run();
+    end
+    first = case_base[case_id] * per_slot;
+    last = first + count - 1;
+    case (name)
+      "pilots": $readmemh(path, vec_pilots, first, last);
+      "thresholds": $readmemh(path, vec_thresholds, first, last);
+      "estimates": $readmemh(path, vec_estimates, first, last);
+      "upstream": $readmemh(path, vec_upstream, first, last);
+      "local": $readmemh(path, vec_local, first, last);
+      "merged": $readmemh(path, vec_merged, first, last);
+      "gram": $readmemh(path, vec_gram, first, last);
+      "merged_head": $readmemh(path, vec_merged_head, first, last);
+      "gram_head": $readmemh(path, vec_gram_head, first, last);
+      default: fail({"unknown vector file ", name});
+    endcase
+  endtask
+
+  task automatic load_vectors();
+    int k;
+    case_names[WORKLOAD] = "workload";
+    case_names[CORNERS] = "corners";
+    case_names[SATURATE] = "saturate";
+    case_names[FLAT] = "flat";
+    case_slots[WORKLOAD] = 4;
+    case_slots[CORNERS] = 2;
+    case_slots[SATURATE] = 3;
+    case_slots[FLAT] = 2;
+    case_base[0] = 0;
+    for (int c = 1; c < CASES; c++)
+      case_base[c] = case_base[c - 1] + case_slots[c - 1];
+    for (int c = 0; c < CASES; c++) begin
+      load_file(c, "pilots", BEATS);
+      load_file(c, "thresholds", USERS);
+      load_file(c, "estimates", TILES * USERS * GROUPS);
+      load_file(c, "upstream", ENTRIES);
+      load_file(c, "local", ENTRIES);
+      load_file(c, "merged", ENTRIES);
+      load_file(c, "gram", ENTRIES);
+      load_file(c, "merged_head", ENTRIES);
+      load_file(c, "gram_head", ENTRIES);
+    end
+    k = 0;
+    for (int i = 0; i < USERS; i++)
+      for (int j = i; j < USERS; j++) begin
+        pair_i[k] = i;
+        pair_j[k] = j;
+        k++;
+      end
+  endtask
+
+  function automatic bit case_start(input int gslot);
+    for (int c = 0; c < CASES; c++)
+      if (case_base[c] == gslot)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Delta, merge and Gram arithmetic
+  function automatic longint sat32(input longint value);
+    if (value > 64'sd2147483647)
+      return 64'sd2147483647;
+    if (value < -64'sd2147483648)
+      return -64'sd2147483648;
+    return value;
+  endfunction
+
+  function automatic longint part_re(input logic [63:0] delta);
+    return longint'(signed'(delta[63:32]));
+  endfunction
+
+  function automatic longint part_im(input logic [63:0] delta);
+    return longint'(signed'(delta[31:0]));
+  endfunction
+
+  function automatic logic [63:0] pack(input longint re, input longint im);
+    logic [63:0] word;
+    word[63:32] = re[31:0];
+    word[31:0] = im[31:0];
+    return word;
+  endfunction
+
+  function automatic longint est_part(input int gslot, input int tile, input int user, input int group,
+                                      input bit imaginary);
+    logic [23:0] word;
+    if (gslot < 0)
+      return 0;
+    word = vec_estimates[((gslot * TILES + tile) * USERS + user) * GROUPS + group];
+    if (imaginary)
+      return longint'(signed'(word[11:0]));
+    return longint'(signed'(word[23:12]));
+  endfunction
+
+  // Local sum of one entry for new estimates of one slot and old of another (-1: zero)
+  function automatic void local_entry(input int gslot, input int old_gslot, input int entry,
+                                      output longint sum_re, output longint sum_im);
+    int group;
+    int i;
+    int j;
+    longint nri, nii, nrj, nij, ori, oii, orj, oij;
+    group = entry / PAIRS;
+    i = pair_i[entry % PAIRS];
+    j = pair_j[entry % PAIRS];
+    sum_re = 0;
+    sum_im = 0;
+    for (int t = 0; t < TILES; t++) begin
+      nri = est_part(gslot, t, i, group, 1'b0);
+      nii = est_part(gslot, t, i, group, 1'b1);
+      nrj = est_part(gslot, t, j, group, 1'b0);
+      nij = est_part(gslot, t, j, group, 1'b1);
+      ori = est_part(old_gslot, t, i, group, 1'b0);
+      oii = est_part(old_gslot, t, i, group, 1'b1);
+      orj = est_part(old_gslot, t, j, group, 1'b0);
+      oij = est_part(old_gslot, t, j, group, 1'b1);
+      sum_re += (nri * nrj + nii * nij) - (ori * orj + oii * oij);
+      sum_im += (nii * nrj - nri * nij) - (oii * orj - ori * oij);
+    end
+  endfunction
+
+  // Check the bench's arithmetic against the model's files for each case's own history
+  task automatic check_vectors();
+    longint lre, lim, up_re, up_im, mre, mim, gre, gim, hre, him;
+    longint gram_re [ENTRIES];
+    longint gram_im [ENTRIES];
+    longint head_re [ENTRIES];
+    longint head_im [ENTRIES];
+    int bad;
+    int g;
+    bad = 0;
+    for (int c = 0; c < CASES; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        gram_re[e] = 0;
+        gram_im[e] = 0;
+        head_re[e] = 0;
+        head_im[e] = 0;
+      end
+      for (int s = 0; s < case_slots[c]; s++) begin
+        g = case_base[c] + s;
+        for (int e = 0; e < ENTRIES; e++) begin
+          local_entry(g, (s == 0) ? -1 : g - 1, e, lre, lim);
+          up_re = part_re(vec_upstream[g * ENTRIES + e]);
+          up_im = part_im(vec_upstream[g * ENTRIES + e]);
+          mre = sat32(up_re + lre);
+          mim = sat32(up_im + lim);
+          gram_re[e] = sat32(gram_re[e] + mre);
+          gram_im[e] = sat32(gram_im[e] + mim);
+          head_re[e] = sat32(head_re[e] + lre);
+          head_im[e] = sat32(head_im[e] + lim);
+          if (vec_local[g * ENTRIES + e] != pack(lre, lim) ||
+              vec_merged[g * ENTRIES + e] != pack(mre, mim) ||
+              vec_merged_head[g * ENTRIES + e] != pack(lre, lim) ||
+              vec_gram[g * ENTRIES + e] != pack(gram_re[e], gram_im[e]) ||
+              vec_gram_head[g * ENTRIES + e] != pack(head_re[e], head_im[e])) begin
+            bad++;
+            if (bad <= 5)
+              fail($sformatf("model files of %s slot %0d entry %0d disagree with the delta formula",
+                             case_names[c], s, e));
+          end
+        end
+      end
+    end
+    $display("vectors: %0d slots read, model files checked against the delta formula (%0d mismatches)",
+             MAX_SLOTS, bad);
+  endtask
+
+  // Expected state of the node
+  class Phase;
+    int gslot;
+    int old_gslot;
+    bit head;
+    bit resync_before;
+    bit measure_slot;
+    bit measure_latency;
+    bit canonical;
+    longint first_beat;
+    longint local_re [ENTRIES];
+    longint local_im [ENTRIES];
+  endclass
+
+  class UpBlock;
+    int kind;
+    int count;
+    logic [8:0] index [];
+    logic [63:0] delta [];
+    longint sent [];
+    function new(input int block_kind, input int entries);
+      kind = block_kind;
+      count = entries;
+      index = new[entries];
+      delta = new[entries];
+      sent = new[entries];
+    endfunction
+  endclass
+
+  Phase phases [$];
+  UpBlock up_blocks [$];
+  int up_send_block;
+  int up_send_entry;
+  int up_consume;
+
+  longint gram_re [ENTRIES];
+  longint gram_im [ENTRIES];
+  longint next_re [ENTRIES];
+  longint next_im [ENTRIES];
+  bit gram_valid;
+  int phases_done;
+  int phases_total;
+  int last_complete_gslot;
+  bit resync_waiting;
+  bit expect_resync_pending;
+  bit expect_pilot_error;
+  bit expect_index_error;
+  bit expect_credit_error;
+  int slots_abandoned;
+  int slots_dropped_beats;
+
+  // Settings mirror and the core's copy
+  bit mirror_valid;
+  bit mirror_head;
+  logic [23:0] mirror_threshold [USERS];
+  bit copy_exists;
+  bit copy_head;
+  logic [23:0] copy_threshold [USERS];
+  int settings_lock;
+  bit valid_write_in_flight;
+
+  // Pilot sequencer model
+  bit model_waiting;
+  int model_count;
+  int model_gslot;
+  longint model_first_beat;
+  bit model_head;
+  logic [23:0] model_threshold [USERS];
+  bit model_measure_slot;
+  bit model_measure_latency;
+
+  // Pilot queue
+  typedef struct {
+    int gslot;
+    int beat;
+    bit first;
+    bit junk;
+    bit measure_slot;
+    bit measure_latency;
+  } beat_t;
+  beat_t pilot_queue [$];
+  bit presenting;
+  beat_t presented;
+  int pilot_gap_percent;
+
+  // Reset tracking on clk
+  bit core_reset;
+  longint cfg_reset_cycle;
+  longint reset_low_at;
+  longint reset_high_at;
+  int resets_seen;
+
+  // Upstream sender and downstream receiver
+  int up_credits;
+  int dut_credits;
+  bit credit_driven_last;
+  int rx_initial;
+  longint rx_initial_at;
+  longint rx_owed [$];
+  bit rx_withhold;
+  int rx_delay_max;
+  bit rx_excess_request;
+  int credits_from_dut;
+
+  // Output checking
+  bit block_active;
+  bit block_is_resync;
+  int block_position;
+  Phase block_phase;
+  UpBlock block_up;
+  logic [8:0] block_index [ENTRIES + 1];
+  logic [63:0] block_delta [ENTRIES + 1];
+  int block_count;
+  int block_mismatches;
+  longint phase_first_out;
+  longint phase_first_outs [$];
+  longint previous_last_out;
+  int entries_checked;
+  int resync_blocks_checked;
+
+  // Figures
+  longint figure_slot;
+  longint figure_slot_beat0;
+  longint figure_gram;
+  longint figure_latency;
+  longint latency_min;
+  int latency_samples;
+
+  function automatic void clear_gram();
+    for (int e = 0; e < ENTRIES; e++) begin
+      gram_re[e] = 0;
+      gram_im[e] = 0;
+    end
+    gram_valid = 1'b0;
+  endfunction
+
+  // Core reset as seen at the ports: every slot, credit and flag restarts
+  function automatic void model_core_reset();
+    phases.delete();
+    up_blocks.delete();
+    up_send_block = 0;
+    up_send_entry = 0;
+    up_consume = 0;
+    clear_gram();
+    phases_done = 0;
+    last_complete_gslot = -1;
+    resync_waiting = 1'b0;
+    expect_resync_pending = 1'b0;
+    expect_pilot_error = 1'b0;
+    expect_index_error = 1'b0;
+    expect_credit_error = 1'b0;
+    copy_exists = 1'b0;
+    model_waiting = 1'b1;
+    model_count = 0;
+    up_credits = 0;
+    dut_credits = 0;
+    rx_initial = 0;
+    rx_owed.delete();
+    rx_excess_request = 1'b0;
+    block_active = 1'b0;
+    previous_last_out = -1;
+    if (settings_lock == LOCK_PILOT)
+      settings_lock = LOCK_FREE;
+  endfunction
+
+  // Build the expected stream of one completed slot
+  function automatic void complete_slot();
+    Phase phase;
+    phase = new();
+    phase.gslot = model_gslot;
+    phase.old_gslot = last_complete_gslot;
+    phase.head = model_head;
+    phase.first_beat = model_first_beat;
+    phase.measure_slot = model_measure_slot;
+    phase.measure_latency = model_measure_latency;
+    phase.canonical = case_start(model_gslot) ? (last_complete_gslot == -1) : (last_complete_gslot == model_gslot - 1);
+    for (int u = 0; u < USERS; u++)
+      if (model_threshold[u] != vec_thresholds[model_gslot * USERS + u])
+        fail($sformatf("bench: slot from vector slot %0d ran with user %0d threshold %06h, vectors need %06h",
+                       model_gslot, u, model_threshold[u], vec_thresholds[model_gslot * USERS + u]));
+    for (int e = 0; e < ENTRIES; e++)
+      local_entry(model_gslot, last_complete_gslot, e, phase.local_re[e], phase.local_im[e]);
+    if (resync_waiting && phase.head) begin
+      phase.resync_before = 1'b1;
+      resync_waiting = 1'b0;
+    end
+    last_complete_gslot = model_gslot;
+    phases.push_back(phase);
+    phases_total++;
+    $display("slot %0d done at cycle %0d (vector slot %0d, %s, old estimates from %0d)",
+             phases_total, cycle, model_gslot, phase.head ? "head" : "non-head", phase.old_gslot);
+  endfunction
+
+  // One accepted beat, by the sequencer rules of the interface specification
+  function automatic void model_beat(input beat_t beat);
+    if (beat.junk) begin
+      fail("a beat offered during reset was accepted");
+      return;
+    end
+    if (!copy_exists && !mirror_valid && !valid_write_in_flight)
+      fail("a beat was accepted with no settings");
+    if (beat.first) begin
+      if (!model_waiting && model_count != 0) begin
+        expect_pilot_error = 1'b1;
+        slots_abandoned++;
+        $display("slot abandoned at beat %0d (cycle %0d)", model_count, cycle);
+      end
+      if (beat.beat != 0)
+        fail("bench: a marked beat is not beat 0 of its vector slot");
+      if (mirror_valid) begin
+        copy_exists = 1'b1;
+        copy_head = mirror_head;
+        for (int u = 0; u < USERS; u++)
+          copy_threshold[u] = mirror_threshold[u];
+      end
+      model_head = copy_head;
+      for (int u = 0; u < USERS; u++)
+        model_threshold[u] = copy_threshold[u];
+      $display("beat 0 of vector slot %0d accepted at cycle %0d", beat.gslot, cycle);
+      model_waiting = 1'b0;
+      model_count = 1;
+      model_gslot = beat.gslot;
+      model_first_beat = cycle;
+      model_measure_slot = beat.measure_slot;
+      model_measure_latency = beat.measure_latency;
+    end else if (model_waiting) begin
+      slots_dropped_beats++;
+    end else if (model_count == 0) begin
+      expect_pilot_error = 1'b1;
+      model_waiting = 1'b1;
+      slots_dropped_beats++;
+    end else begin
+      if (beat.gslot != model_gslot || beat.beat != model_count)
+        fail("bench: a slot mixes beats of two vector slots");
+      model_count++;
+      if (model_count == BEATS) begin
+        model_count = 0;
+        complete_slot();
+      end
+    end
+  endfunction
+
+  // Next expected block on chain_out
+  function automatic bit start_block();
+    Phase phase;
+    UpBlock up;
+    longint up_re, up_im;
+    bit next_head;
+    bit next_resync;
+    bit next_marker;
+    // Drop blocks that are sent and used, and skip entries sent to a head
+    while (up_consume < up_blocks.size()) begin
+      up = up_blocks[up_consume];
+      if (up.kind != BLOCK_JUNK)
+        break;
+      up_consume++;
+    end
+    while (up_consume > 0 && up_send_block > 0) begin
+      void'(up_blocks.pop_front());
+      up_consume--;
+      up_send_block--;
+    end
+    block_position = 0;
+    block_mismatches = 0;
+    block_up = null;
+    block_phase = null;
+    next_head = 1'b0;
+    next_resync = 1'b0;
+    next_marker = 1'b0;
+    if (phases.size() > 0) begin
+      phase = phases[0];
+      next_head = phase.head;
+      next_resync = phase.resync_before;
+    end
+    if (up_consume < up_blocks.size()) begin
+      up = up_blocks[up_consume];
+      next_marker = up.kind == BLOCK_MARKER;
+    end
+
+    // Resync at a non-head: the marker is next upstream
+    if (next_marker && !next_head) begin
+      block_up = up_blocks[up_consume];
+      up_consume++;
+      block_is_resync = 1'b1;
+    end else if (next_head && next_resync) begin
+      phase.resync_before = 1'b0;
+      block_is_resync = 1'b1;
+      expect_resync_pending = 1'b0;
+    end else if (phases.size() > 0) begin
+      phase = phases[0];
+      block_is_resync = 1'b0;
+      block_phase = phase;
+      if (!phase.head) begin
+        if (up_consume >= up_blocks.size() || up_blocks[up_consume].kind != BLOCK_SLOT) begin
+          fail("bench: a non-head phase has no upstream block");
+          return 1'b0;
+        end
+        block_up = up_blocks[up_consume];
+        up_consume++;
+      end
+    end else
+      return 1'b0;
+    if (block_is_resync) begin
+      block_count = ENTRIES + 1;
+      block_index[0] = MARKER;
+      block_delta[0] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        block_index[e + 1] = 9'(e);
+        block_delta[e + 1] = pack(gram_re[e], gram_im[e]);
+      end
+    end else begin
+      block_count = ENTRIES;
+      for (int e = 0; e < ENTRIES; e++) begin
+        up_re = 0;
+        up_im = 0;
+        if (block_up != null) begin
+          up_re = part_re(block_up.delta[e]);
+          up_im = part_im(block_up.delta[e]);
+        end
+        next_re[e] = sat32(up_re + block_phase.local_re[e]);
+        next_im[e] = sat32(up_im + block_phase.local_im[e]);
+        block_index[e] = 9'(e);
+        block_delta[e] = pack(next_re[e], next_im[e]);
+      end
+      // Where the history is the case's own, the model's files must agree
+      if (block_phase.canonical) begin
+        for (int e = 0; e < ENTRIES; e++)
+          if (block_phase.head ? block_delta[e] != vec_merged_head[block_phase.gslot * ENTRIES + e]
+                               : (block_up.delta[e] == vec_upstream[block_phase.gslot * ENTRIES + e] &&
+                                  block_up.index[e] == 9'(e) &&
+                                  block_delta[e] != vec_merged[block_phase.gslot * ENTRIES + e])) begin
+            fail($sformatf("bench: expected entry %0d differs from the model's merged file", e));
+            break;
+          end
+      end
+    end
+    block_active = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic void end_block();
+    Phase phase;
+    longint span;
+    block_active = 1'b0;
+    if (block_is_resync) begin
+      resync_blocks_checked++;
+      $display("resync block checked at cycle %0d (%0d mismatches)", cycle, block_mismatches);
+      return;
+    end
+    phase = phases.pop_front();
+    for (int e = 0; e < ENTRIES; e++) begin
+      gram_re[e] = sat32(gram_re[e] + next_re[e]);
+      gram_im[e] = sat32(gram_im[e] + next_im[e]);
+    end
+    gram_valid = 1'b1;
+    phases_done++;
+    phase_first_outs.push_back(phase_first_out);
+    if (phase.measure_slot) begin
+      span = cycle - ((previous_last_out > phase.first_beat) ? previous_last_out : phase.first_beat);
+      if (span > figure_slot)
+        figure_slot = span;
+      if (cycle - phase.first_beat > figure_slot_beat0)
+        figure_slot_beat0 = cycle - phase.first_beat;
+    end
+    span = cycle - phase_first_out + 1;
+    if (span > figure_gram)
+      figure_gram = span;
+    $display("phase of vector slot %0d checked at cycle %0d: beat 0 at %0d, entries %0d to %0d (%0d mismatches)",
+             phase.gslot, cycle, phase.first_beat, phase_first_out, cycle, block_mismatches);
+    previous_last_out = cycle;
+  endfunction
+
+  function automatic void check_output();
+    longint latency;
+    if (!block_active)
+      if (!start_block()) begin
+        fail($sformatf("unexpected chain_out entry index %0d", chain_out_index));
+        return;
+      end
+    if (!block_is_resync && block_position == 0)
+      phase_first_out = cycle;
+    if (chain_out_index !== block_index[block_position] || chain_out_delta !== block_delta[block_position]) begin
+      block_mismatches++;
+      if (block_mismatches <= 4)
+        fail($sformatf("%s entry %0d: got index %0d delta %016h, expected index %0d delta %016h",
+                       block_is_resync ? "resync" : "merged", block_position, chain_out_index,
+                       chain_out_delta, block_index[block_position], block_delta[block_position]));
+      else
+        errors++;
+    end
+    entries_checked++;
+    if (!block_is_resync && block_up != null) begin
+      latency = cycle - block_up.sent[block_position];
+      if (latency < latency_min)
+        latency_min = latency;
+      if (block_phase.measure_latency) begin
+        latency_samples++;
+        if (latency > figure_latency)
+          figure_latency = latency;
+      end
+    end
+    block_position++;
+    if (block_position == block_count)
+      end_block();
+  endfunction
+
+  // Credit return to the dut as the downstream node
+  function automatic bit receiver_credit();
+    if (!rst_n)
+      return 1'b0;
+    if (rx_initial > 0 && cycle >= rx_initial_at) begin
+      rx_initial--;
+      return 1'b1;
+    end
+    if (rx_excess_request && dut_credits == CREDITS && !chain_out_valid && !credit_driven_last) begin
+      rx_excess_request = 1'b0;
+      expect_credit_error = 1'b1;
+      $display("excess credit returned at cycle %0d", cycle);
+      return 1'b1;
+    end
+    if (!rx_withhold && rx_owed.size() > 0 && rx_owed[0] <= cycle) begin
+      void'(rx_owed.pop_front());
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Random filler for ports whose logic is in reset
+  function automatic logic [383:0] random_pilots();
+    logic [383:0] value;
+    for (int w = 0; w < 12; w++)
+      value[32 * w +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // Clock-domain bench: drivers, model and checks, sampled at each rising edge
+  always @(posedge clk) begin
+    bit accepted;
+    bit in_window;
+    bit ignore;
+    logic [8:0] entry_index;
+    logic [63:0] entry_delta;
+    cycle++;
+
+    // Track the core reset at the pin
+    if (!rst_n && !core_reset) begin
+      core_reset = 1'b1;
+      reset_low_at = cycle;
+      resets_seen++;
+      model_core_reset();
+    end else if (rst_n && core_reset) begin
+      core_reset = 1'b0;
+      reset_high_at = cycle;
+      rx_initial = CREDITS;
+      rx_initial_at = cycle + CREDIT_WAIT;
+    end
+    in_window = resets_seen > 0 && cycle >= reset_low_at + 4 && (core_reset || cycle <= reset_high_at + 2);
+    ignore = resets_seen == 0 || core_reset || cycle <= reset_high_at + 2;
+
+    // Ports that must be idle in reset
+    if (in_window) begin
+      if (pilot_ready)
+        fail("pilot_ready high during core reset");
+      if (chain_in_credit)
+        fail("chain_in_credit high during core reset");
+      if (chain_out_valid)
+        fail("chain_out_valid high during core reset");
+    end
+    if (!ignore && !copy_exists && !mirror_valid && !valid_write_in_flight && pilot_ready &&
+        cycle > cfg_reset_cycle + 8)
+      fail("pilot_ready high with no settings after a core reset");
+
+    // Pilot handshake
+    accepted = pilot_valid && pilot_ready;
+    if (accepted && !ignore) begin
+      if (!presenting)
+        fail("bench: accepted beat was not offered");
+      else begin
+        model_beat(presented);
+        if (!presented.junk) begin
+          void'(pilot_queue.pop_front());
+          if (presented.first && settings_lock == LOCK_PILOT)
+            settings_lock = LOCK_FREE;
+        end
+      end
+    end else if (accepted && presenting && !presented.junk) begin
+      // Taken while the reset was entering: the front end moves on
+      void'(pilot_queue.pop_front());
+      if (presented.first && settings_lock == LOCK_PILOT)
+        settings_lock = LOCK_FREE;
+    end
+
+    // Offer the next beat; once offered it stays until accepted
+    presenting = 1'b0;
+    if (!rst_n) begin
+      presenting = 1'b1;
+      presented.junk = 1'b1;
+      presented.first = $urandom_range(1, 0) == 1;
+      presented.gslot = -1;
+      presented.beat = 0;
+      pilot_valid <= $urandom_range(1, 0) == 1;
+      pilot_first <= presented.first;
+      pilot_data <= random_pilots();
+    end else if (pilot_queue.size() > 0) begin
+      if (!pilot_queue[0].first || settings_lock == LOCK_PILOT || (!copy_exists && !mirror_valid))
+        presenting = 1'b1;
+      else if (settings_lock == LOCK_FREE) begin
+        // A first beat is not offered while a settings write is in flight
+        settings_lock = LOCK_PILOT;
+        presenting = 1'b1;
+      end
+      if (presenting && pilot_gap_percent > 0 && !(pilot_valid && !accepted && !presented.junk) &&
+          $urandom_range(99, 0) < pilot_gap_percent) begin
+        presenting = 1'b0;
+        if (settings_lock == LOCK_PILOT)
+          settings_lock = LOCK_FREE;
+      end
+      if (presenting) begin
+        presented = pilot_queue[0];
+        pilot_valid <= 1'b1;
+        pilot_first <= presented.first;
+        pilot_data <= vec_pilots[presented.gslot * BEATS + presented.beat];
+      end else
+        pilot_valid <= 1'b0;
+    end else
+      pilot_valid <= 1'b0;
+
+    // Credits from the dut to the upstream sender
+    if (chain_in_credit && !ignore) begin
+      credits_from_dut++;
+      if (cycle < reset_high_at + CREDIT_WAIT)
+        fail($sformatf("chain_in_credit %0d cycles after the reset ended, before CREDIT_WAIT",
+                       cycle - reset_high_at));
+      up_credits++;
+      if (up_credits > CREDITS)
+        fail("chain_in_credit took the upstream credit count above 16");
+    end
+
+    // Upstream sender
+    if (!rst_n) begin
+      chain_in_valid <= $urandom_range(1, 0) == 1;
+      chain_in_index <= 9'($urandom());
+      chain_in_delta <= {$urandom(), $urandom()};
+    end else if (up_credits > 0 && up_send_block < up_blocks.size()) begin
+      entry_index = up_blocks[up_send_block].index[up_send_entry];
+      entry_delta = up_blocks[up_send_block].delta[up_send_entry];
+      up_blocks[up_send_block].sent[up_send_entry] = cycle + 1;
+      chain_in_valid <= 1'b1;
+      chain_in_index <= entry_index;
+      chain_in_delta <= entry_delta;
+      up_credits--;
+      up_send_entry++;
+      if (up_send_entry == up_blocks[up_send_block].count) begin
+        up_send_entry = 0;
+        up_send_block++;
+      end
+    end else begin
+      chain_in_valid <= 1'b0;
+      chain_in_index <= 9'($urandom());
+      chain_in_delta <= {$urandom(), $urandom()};
+    end
+
+    // The dut's own credit count as a sender
+    if (!ignore) begin
+      if (credit_driven_last) begin
+        if (dut_credits == CREDITS) begin
+          if (!expect_credit_error)
+            fail("bench: a credit beyond 16 was returned unplanned");
+        end else
+          dut_credits++;
+      end
+      if (chain_out_valid) begin
+        if (dut_credits == 0)
+          fail("chain_out_valid with no credit in hand");
+        else
+          dut_credits--;
+        rx_owed.push_back(cycle + 1 + ((rx_delay_max > 0) ? $urandom_range(rx_delay_max, 0) : 0));
+        check_output();
+      end
+    end
+    credit_driven_last = chain_out_credit;
+
+    // Downstream receiver
+    chain_out_credit <= receiver_credit();
+    if (!rst_n)
+      credit_driven_last = 1'b0;
+  end
+
+  // Register port checks on cfg_clk
+  bit cfg_reset;
+  longint cfg_reset_low_at;
+  longint cfg_reset_high_at;
+  int cfg_resets_seen;
+  bit ack_last;
+  bit req_last;
+  logic [31:0] rdata_held;
+  int transfers;
+
+  always @(posedge cfg_clk) begin
+    bit in_window;
+    cfg_cycle++;
+    if (!cfg_rst_n && !cfg_reset) begin
+      cfg_reset = 1'b1;
+      cfg_reset_low_at = cfg_cycle;
+      cfg_resets_seen++;
+    end else if (cfg_rst_n && cfg_reset) begin
+      cfg_reset = 1'b0;
+      cfg_reset_high_at = cfg_cycle;
+    end
+    in_window = cfg_resets_seen > 0 && cfg_cycle >= cfg_reset_low_at + 3 &&
+                (cfg_reset || cfg_cycle <= cfg_reset_high_at + 2);
+    if (cfg_resets_seen > 0 && !cfg_reset && cfg_cycle > cfg_reset_high_at + 2) begin
+      if (reg_ack && !ack_last && !req_last)
+        fail("reg_ack rose with no request");
+      if (reg_ack && ack_last && reg_rdata !== rdata_held)
+        fail("reg_rdata changed while reg_ack was high");
+      if (!reg_ack && ack_last && req_last)
+        fail("reg_ack fell while reg_req was high");
+    end
+    if (in_window && reg_ack)
+      fail("reg_ack high during configuration reset");
+    ack_last = reg_ack;
+    req_last = reg_req;
+    rdata_held = reg_rdata;
+  end
+
+  // Register transfer as the four-phase requester on cfg_clk
+  bit reg_busy;
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done, input bit immediate = 1'b0);
+    bit settings_write;
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+    settings_write = write && (addr == ADDR_CONTROL || (addr >= ADDR_THRESHOLD && addr < ADDR_THRESHOLD + 32));
+    while (reg_busy)
+      @(posedge cfg_clk);
+    reg_busy = 1'b1;
+    if (!immediate) begin
+      @(posedge cfg_clk);
+      #(1.0);
+      while (!cfg_rst_n) begin
+        @(posedge cfg_clk);
+        #(1.0);
+      end
+    end
+
+    // Wait until no first beat is offered, so the slot it belongs to is known
+    if (settings_write) begin
+      if (settings_lock != LOCK_FREE && (copy_exists || mirror_valid)) begin
+        while (settings_lock != LOCK_FREE && (copy_exists || mirror_valid))
+          @(posedge clk);
+        if (copy_exists || mirror_valid)
+          settings_lock = LOCK_REGISTER;
+        @(posedge cfg_clk);
+        #(1.0);
+      end else if (copy_exists || mirror_valid)
+        settings_lock = LOCK_REGISTER;
+      if (addr == ADDR_CONTROL && wdata[0])
+        valid_write_in_flight = 1'b1;
+      note_write(addr, wdata);
+    end
+
+    // Inputs change 1 ns after the edge
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    transfers++;
+
+    // Acknowledge
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(1.0);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("no reg_ack for address %04h", addr));
+        finish_run();
+      end
+    end while (cfg_rst_n && !reg_ack);
+    if (!cfg_rst_n) begin
+      reg_req = 1'b0;
+      if (settings_lock == LOCK_REGISTER)
+        settings_lock = LOCK_FREE;
+      valid_write_in_flight = 1'b0;
+      reg_busy = 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    if (write && !settings_write)
+      note_write(addr, wdata);
+    if (settings_lock == LOCK_REGISTER)
+      settings_lock = LOCK_FREE;
+    valid_write_in_flight = 1'b0;
+    reg_req = 1'b0;
+
+    // Release
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(1.0);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("reg_ack stays high for address %04h", addr));
+        finish_run();
+      end
+    end while (cfg_rst_n && reg_ack);
+    done = cfg_rst_n;
+    reg_busy = 1'b0;
+  endtask
+
+  // Registers as the node must hold them after an acknowledged write
+  function automatic void note_write(input logic [15:0] addr, input logic [31:0] wdata);
+    if (addr == ADDR_CONTROL) begin
+      mirror_valid = wdata[0];
+      mirror_head = wdata[1];
+    end else if (addr >= ADDR_THRESHOLD && addr < ADDR_THRESHOLD + 32 && addr[1:0] == 2'b00)
+      mirror_threshold[(addr - ADDR_THRESHOLD) / 4] = wdata[23:0];
+    else if (addr == ADDR_COMMAND && wdata[0] && mirror_head && !core_reset) begin
+      expect_resync_pending = 1'b1;
+      resync_waiting = 1'b1;
+      foreach (phases[p])
+        if (phases[p].head && !(block_active && block_phase == phases[p])) begin
+          phases[p].resync_before = 1'b1;
+          resync_waiting = 1'b0;
+          break;
+        end
+    end else if (addr == ADDR_STATUS) begin
+      if (wdata[0])
+        expect_pilot_error = 1'b0;
+      if (wdata[1])
+        expect_index_error = 1'b0;
+      if (wdata[2])
+        expect_credit_error = 1'b0;
+    end
+  endfunction
+
+  task automatic reg_write_check(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit done;
+    reg_access(1'b1, addr, wdata, rdata, done);
+    if (!done)
+      fail($sformatf("write to %04h did not complete", addr));
+  endtask
+
+  task automatic reg_read_expect(input logic [15:0] addr, input logic [31:0] expected, input string what,
+                                 input bit immediate = 1'b0);
+    logic [31:0] rdata;
+    bit done;
+    reg_access(1'b0, addr, '0, rdata, done, immediate);
+    if (!done)
+      fail($sformatf("read of %s did not complete", what));
+    else if (rdata !== expected)
+      fail($sformatf("read of %s (%04h) gave %08h, expected %08h", what, addr, rdata, expected));
+  endtask
+
+  function automatic logic [31:0] expected_status();
+    logic [31:0] value;
+    value = '0;
+    value[0] = expect_pilot_error;
+    value[1] = expect_index_error;
+    value[2] = expect_credit_error;
+    value[8] = expect_resync_pending;
+    value[9] = gram_valid;
+    return value;
+  endfunction
+
+  // Compare STATUS and SLOT_COUNT when the node is quiet
+  task automatic check_status(input string where);
+    reg_read_expect(ADDR_STATUS, expected_status(), {"STATUS ", where});
+    reg_read_expect(ADDR_SLOT_COUNT, 32'(phases_done), {"SLOT_COUNT ", where});
+  endtask
+
+  // Settings for one vector slot, with CONFIG_VALID written last
+  task automatic write_settings(input int gslot, input bit head);
+    bit change;
+    change = !mirror_valid || mirror_head != head;
+    for (int u = 0; u < USERS; u++)
+      if (mirror_threshold[u] != vec_thresholds[gslot * USERS + u])
+        change = 1'b1;
+    if (!change)
+      return;
+    for (int u = 0; u < USERS; u++)
+      if (mirror_threshold[u] != vec_thresholds[gslot * USERS + u])
+        reg_write_check(ADDR_THRESHOLD + 16'(4 * u), {8'h00, vec_thresholds[gslot * USERS + u]});
+    reg_write_check(ADDR_CONTROL, {30'd0, head, 1'b1});
+  endtask
+
+  // Queue the beats of one vector slot
+  task automatic push_slot(input int gslot, input int from_beat = 0, input int to_beat = BEATS - 1,
+                           input bit marked = 1'b1, input bit measure_slot = 1'b0, input bit measure_latency = 1'b0);
+    beat_t beat;
+    for (int b = from_beat; b <= to_beat; b++) begin
+      beat.gslot = gslot;
+      beat.beat = b;
+      beat.first = (b == 0) && marked;
+      beat.junk = 1'b0;
+      beat.measure_slot = measure_slot;
+      beat.measure_latency = measure_latency;
+      pilot_queue.push_back(beat);
+    end
+  endtask
+
+  // Queue an upstream block
+  task automatic push_upstream(input int gslot);
+    UpBlock block;
+    block = new(BLOCK_SLOT, ENTRIES);
+    for (int e = 0; e < ENTRIES; e++) begin
+      block.index[e] = 9'(e);
+      block.delta[e] = vec_upstream[gslot * ENTRIES + e];
+    end
+    up_blocks.push_back(block);
+  endtask
+
+  task automatic push_marker();
+    UpBlock block;
+    block = new(BLOCK_MARKER, ENTRIES + 1);
+    block.index[0] = MARKER;
+    block.delta[0] = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      block.index[e + 1] = 9'(e);
+      block.delta[e + 1] = {$urandom(), $urandom()};
+    end
+    up_blocks.push_back(block);
+  endtask
+
+  task automatic push_junk(input int count);
+    UpBlock block;
+    block = new(BLOCK_JUNK, count);
+    for (int e = 0; e < count; e++) begin
+      block.index[e] = 9'($urandom());
+      block.delta[e] = {$urandom(), $urandom()};
+    end
+    up_blocks.push_back(block);
+  endtask
+
+  // Waits, each with its own limit
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_phases(input int count, input string what);
+    longint start;
+    start = cycle;
+    while (phases_done < count) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("timeout waiting for %s: %0d of %0d phases, %0d beats queued, %0d phases pending, %0d upstream blocks",
+                       what, phases_done, count, pilot_queue.size(), phases.size(), up_blocks.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int remaining, input string what);
+    longint start;
+    start = cycle;
+    while (pilot_queue.size() > remaining) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("timeout waiting for beats of %s (%0d queued)", what, pilot_queue.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_resyncs(input int count, input string what);
+    longint start;
+    start = cycle;
+    while (resync_blocks_checked < count) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("timeout waiting for %s", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit upstream_unused();
+    UpBlock up;
+    for (int b = up_consume; b < up_blocks.size(); b++) begin
+      up = up_blocks[b];
+      if (up.kind != BLOCK_JUNK)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Everything sent and answered, every credit home
+  task automatic wait_quiet(input string what);
+    longint start;
+    start = cycle;
+    while (pilot_queue.size() > 0 || phases.size() > 0 || block_active || up_send_block < up_blocks.size() ||
+           upstream_unused() ||
+           up_credits != CREDITS || dut_credits != CREDITS || rx_owed.size() > 0 || rx_initial > 0) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("timeout waiting for quiet after %s: %0d beats, %0d phases, upstream %0d/%0d, credits up %0d dut %0d",
+                       what, pilot_queue.size(), phases.size(), up_send_block, up_blocks.size(), up_credits, dut_credits));
+        finish_run();
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Resets
+  task automatic core_reset_pulse(input int length);
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(input int length);
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b0;
+    cfg_reset_cycle = cycle;
+    mirror_valid = 1'b0;
+    mirror_head = 1'b0;
+    for (int u = 0; u < USERS; u++)
+      mirror_threshold[u] = '0;
+    repeat (length) @(posedge cfg_clk);
+    #(1.0);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Both resets from any state, at their minimum lengths
+  task automatic reset_both();
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+    join
+    wait_cycles(4);
+  endtask
+
+  // Bench state before the first reset
+  task automatic bench_init();
+    errors = 0;
+    cycle = 0;
+    cfg_cycle = 0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    pilot_valid = 1'b0;
+    pilot_first = 1'b0;
+    pilot_data = '0;
+    chain_in_valid = 1'b0;
+    chain_in_delta = '0;
+    chain_in_index = '0;
+    chain_out_credit = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    core_reset = 1'b0;
+    cfg_reset_cycle = 0;
+    reset_low_at = 0;
+    reset_high_at = 0;
+    resets_seen = 0;
+    cfg_reset = 1'b0;
+    cfg_reset_low_at = 0;
+    cfg_reset_high_at = 0;
+    cfg_resets_seen = 0;
+    ack_last = 1'b0;
+    req_last = 1'b0;
+    rdata_held = '0;
+    transfers = 0;
+    reg_busy = 1'b0;
+    settings_lock = LOCK_FREE;
+    valid_write_in_flight = 1'b0;
+    mirror_valid = 1'b0;
+    mirror_head = 1'b0;
+    copy_head = 1'b0;
+    for (int u = 0; u < USERS; u++) begin
+      mirror_threshold[u] = '0;
+      copy_threshold[u] = '0;
+      model_threshold[u] = '0;
+    end
+    model_head = 1'b0;
+    model_gslot = 0;
+    model_first_beat = 0;
+    model_measure_slot = 1'b0;
+    model_measure_latency = 1'b0;
+    presenting = 1'b0;
+    presented.gslot = 0;
+    presented.beat = 0;
+    presented.first = 1'b0;
+    presented.junk = 1'b0;
+    presented.measure_slot = 1'b0;
+    presented.measure_latency = 1'b0;
+    pilot_gap_percent = 0;
+    credit_driven_last = 1'b0;
+    rx_withhold = 1'b0;
+    rx_delay_max = 0;
+    rx_initial_at = 0;
+    credits_from_dut = 0;
+    block_count = 0;
+    block_position = 0;
+    block_is_resync = 1'b0;
+    block_mismatches = 0;
+    phase_first_out = 0;
+    entries_checked = 0;
+    resync_blocks_checked = 0;
+    phases_total = 0;
+    slots_abandoned = 0;
+    slots_dropped_beats = 0;
+    figure_slot = 0;
+    figure_slot_beat0 = 0;
+    figure_gram = 0;
+    figure_latency = 0;
+    latency_min = 1000000;
+    latency_samples = 0;
+    model_core_reset();
+  endtask
+
+  // Register map, unmapped addresses and masked bits
+  task automatic test_register_map();
+    $display("register map");
+    reg_read_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_read_expect(ADDR_COMMAND, 32'h0, "COMMAND");
+    reg_read_expect(ADDR_CONTROL, {30'd0, mirror_head, mirror_valid}, "CONTROL");
+    reg_write_check(ADDR_ID, 32'hFFFF_FFFF);
+    reg_read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write_check(ADDR_SLOT_COUNT, 32'hFFFF_FFFF);
+    reg_write_check(16'h0014, 32'hFFFF_FFFF);
+    reg_write_check(16'h0040, 32'hFFFF_FFFF);
+    reg_write_check(16'hFFFC, 32'hFFFF_FFFF);
+    reg_write_check(16'h0022, 32'hFFFF_FFFF);
+    reg_read_expect(16'h0014, 32'h0, "unmapped 0014");
+    reg_read_expect(16'h0040, 32'h0, "unmapped 0040");
+    reg_read_expect(16'h8020, 32'h0, "unmapped 8020");
+    reg_read_expect(16'hFFFC, 32'h0, "unmapped FFFC");
+    reg_read_expect(16'h0001, 32'h0, "unaligned 0001");
+    reg_read_expect(16'h0022, 32'h0, "unaligned 0022");
+    for (int u = 0; u < USERS; u++)
+      reg_read_expect(ADDR_THRESHOLD + 16'(4 * u), {8'h00, mirror_threshold[u]}, $sformatf("THRESHOLD[%0d]", u));
+  endtask
+
+  // Masked bits of the writable registers, restored afterwards
+  task automatic test_register_bits();
+    logic [23:0] saved;
+    $display("register bits");
+    saved = mirror_threshold[3];
+    reg_write_check(ADDR_THRESHOLD + 16'd12, 32'hFFFF_FFFF);
+    reg_read_expect(ADDR_THRESHOLD + 16'd12, 32'h00FF_FFFF, "THRESHOLD[3] upper bits");
+    reg_write_check(ADDR_THRESHOLD + 16'd12, 32'hA5A5_A5A5);
+    reg_read_expect(ADDR_THRESHOLD + 16'd12, 32'h00A5_A5A5, "THRESHOLD[3] pattern");
+    reg_write_check(ADDR_THRESHOLD + 16'd12, {8'h00, saved});
+    reg_write_check(ADDR_CONTROL, 32'hFFFF_FFFC | {30'd0, mirror_head, mirror_valid});
+    reg_read_expect(ADDR_CONTROL, {30'd0, mirror_head, mirror_valid}, "CONTROL upper bits");
+  endtask
+
+  // Workload: back-to-back slots at one beat a cycle, upstream at one entry a cycle
+  task automatic test_workload();
+    reset_both();
+    write_settings(0, 1'b0);
+    for (int s = 0; s < 3; s++) begin
+      if (s > 0) begin
+        wait_accepted(BEATS - 1, "the previous slot's beat 0");
+        write_settings(s, 1'b0);
+      end
+      // The last slot measures the pass-through, so its upstream comes late
+      push_slot(s, 0, BEATS - 1, 1'b1, s < 2, s == 2);
+      if (s < 2)
+        push_upstream(s);
+    end
+    hold_last_upstream(2);
+    wait_phases(3, "the workload's slots");
+    push_marker();
+    wait_resyncs(1, "the resync after the workload");
+    wait_quiet("the workload");
+    check_status("after the workload");
+    $display("FIGURE slot_cycles %0d", figure_slot);
+    $display("FIGURE slot_beat0_cycles %0d", figure_slot_beat0);
+    $display("FIGURE gram_cycles %0d", figure_gram);
+    $display("FIGURE chain_latency_cycles %0d", figure_latency);
+    $display("chain latency over %0d entries, least %0d over every entry", latency_samples, latency_min);
+    if (latency_samples != ENTRIES)
+      fail("chain latency was not measured");
+  endtask
+
+  // Send a slot's upstream 64 cycles after its local sums are due, from the period of the two before
+  task automatic hold_last_upstream(input int gslot);
+    longint period;
+    longint release_at;
+    wait_phases(gslot, "the slot before the held upstream");
+    period = phase_first_outs[gslot - 1] - phase_first_outs[gslot - 2];
+    release_at = phase_first_outs[gslot - 1] + period + 64;
+    $display("upstream of the last slot held until cycle %0d (slot period %0d)", release_at, period);
+    while (cycle < release_at)
+      @(posedge clk);
+    push_upstream(gslot);
+  endtask
+
+  // Resync at a non-head node, then at a head
+  task automatic test_resync();
+    reset_both();
+    $display("resync: non-head, marker right after reset");
+    write_settings(0, 1'b0);
+    push_marker();
+    reg_write_check(ADDR_COMMAND, 32'h1);
+    reg_read_expect(ADDR_STATUS, 32'h0, "STATUS after RESYNC at a non-head");
+    wait_resyncs(1, "the resync after reset");
+    push_slot(0);
+    wait_accepted(BEATS - 100, "slot 0");
+    $display("resync: non-head, marker during the transforms");
+    push_marker();
+    push_upstream(0);
+    wait_accepted(BEATS - 1, "slot 0");
+    write_settings(1, 1'b0);
+    push_slot(1);
+    wait_phases(1, "slot 0");
+    wait_accepted(0, "slot 1");
+    wait_cycles(1200);
+    $display("resync: non-head, marker while the phase waits for entry 0");
+    push_marker();
+    push_upstream(1);
+    wait_phases(2, "slot 1");
+    wait_quiet("the non-head resyncs");
+    check_status("after the non-head resyncs");
+    if (resync_blocks_checked != 3)
+      fail("non-head resync count");
+  endtask
+
+  // Misplaced, missing and late slot markers at a head, with the head's resync and entries it drops
+  task automatic test_pilot_first();
+    reset_both();
+    pilot_gap_percent = 10;
+    write_settings(0, 1'b1);
+    $display("pilot_first: resync command at a head right after reset");
+    reg_write_check(ADDR_COMMAND, 32'h1);
+    reg_read_expect(ADDR_STATUS, 32'h100, "STATUS with a resync pending");
+    reg_write_check(ADDR_COMMAND, 32'h1);
+
+    $display("pilot_first: marker at beat 70");
+    push_slot(0, 0, 69);
+    wait_accepted(40, "slot 0 head");
+    write_settings(1, 1'b1);
+    push_slot(1);
+    wait_accepted(BEATS - 1, "beat 0 of slot 1");
+    push_junk(40);
+    wait_phases(1, "the slot after a misplaced marker");
+    wait_quiet("a misplaced marker");
+    check_status("after a misplaced marker");
+    if (slots_abandoned != 1 || resync_blocks_checked != 1)
+      fail("the misplaced marker or the head's resync was not seen by the bench");
+    reg_write_check(ADDR_COMMAND, 32'h0);
+    reg_write_check(ADDR_STATUS, 32'h7);
+    check_status("after clearing");
+
+    $display("pilot_first: missing marker");
+    push_slot(0, 0, 0, 1'b0);
+    wait_accepted(0, "an unmarked beat");
+    wait_cycles(20);
+    check_status("after a missing marker");
+
+    $display("pilot_first: core reset in mid-slot, the source goes on");
+    write_settings(3, 1'b1);
+    push_slot(3);
+    wait_accepted(BEATS - 100, "slot 3");
+    core_reset_pulse(RESET_CYCLES);
+    wait_accepted(0, "the rest of slot 3");
+    write_settings(0, 1'b1);
+    push_slot(0);
+    wait_phases(1, "slot 0 after the reset");
+    wait_quiet("a reset in mid-slot");
+    check_status("after a reset in mid-slot");
+  endtask
+
+  // Full-scale pilots and threshold extremes, then saturation at both signs
+  task automatic run_case(input int case_id, input bit head, input int slots);
+    int base;
+    base = case_base[case_id];
+    for (int s = 0; s < slots; s++) begin
+      if (s > 0)
+        wait_accepted(BEATS - 1, "the previous slot's beat 0");
+      write_settings(base + s, head);
+      push_slot(base + s);
+      if (!head) begin
+        push_upstream(base + s);
+        push_marker();
+      end
+    end
+  endtask
+
+  task automatic test_corners();
+    reset_both();
+    run_case(CORNERS, 1'b0, case_slots[CORNERS]);
+    wait_accepted(BEATS - 1, "the last corners slot's beat 0");
+    // The first two saturate slots reach sat32 at both signs in the merge and the Gram apply
+    run_case(SATURATE, 1'b0, 2);
+    wait_phases(case_slots[CORNERS] + 2, "the corners and saturate cases");
+    wait_resyncs(case_slots[CORNERS] + 2, "the resyncs after each slot");
+    wait_quiet("the corners and saturate cases");
+    check_status("after the corners and saturate cases");
+  endtask
+
+  // Register map, settings that travel with their slot, CONFIG_VALID
+  task automatic test_registers();
+    reset_both();
+    reg_read_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    write_settings(1, 1'b1);
+    push_slot(1);
+    wait_accepted(BEATS - 1, "beat 0");
+    test_register_map();
+    test_register_bits();
+
+    $display("registers: configuration reset alone at a head keeps the copied settings");
+    wait_accepted(BEATS - 50, "slot 1");
+    cfg_reset_pulse(CFG_RESET_CYCLES);
+    reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL after cfg_rst_n");
+    reg_read_expect(ADDR_THRESHOLD, 32'h0, "THRESHOLD[0] after cfg_rst_n");
+    // Same pilots again with the kept settings: every delta is zero
+    push_slot(1);
+    wait_accepted(BEATS - 1, "the repeated slot's beat 0");
+    write_settings(2, 1'b1);
+    push_slot(2);
+    wait_phases(3, "the slot after restoring the settings");
+    wait_quiet("the configuration reset");
+    check_status("after the configuration reset");
+    reg_write_check(ADDR_STATUS, 32'h0000_0307);
+    check_status("after writing STATUS");
+  endtask
+
+  // One register transfer with a reset starting at a chosen point in it
+  task automatic transfer_with_core_reset(input int delay, input int user, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit done;
+    fork
+      reg_access(1'b1, ADDR_THRESHOLD + 16'(4 * user), value, rdata, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (delay) @(posedge clk);
+        core_reset_pulse(RESET_CYCLES);
+      end
+    join
+    if (!done)
+      fail($sformatf("write with a core reset after %0d cycles did not complete", delay));
+  endtask
+
+  task automatic transfer_with_cfg_reset(input int delay, input int user);
+    logic [31:0] rdata;
+    bit done;
+    fork
+      reg_access(1'b1, ADDR_THRESHOLD + 16'(4 * user), 32'h00AB_CDEF, rdata, done);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (delay) @(posedge cfg_clk);
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+      end
+    join
+    // Access in the first cycle after the reset ends
+    reg_read_expect(ADDR_THRESHOLD + 16'(4 * user), 32'h0, $sformatf("THRESHOLD after a cfg reset at %0d", delay), 1'b1);
+  endtask
+
+  // Resets alone, together, in traffic and in every cycle of a transfer
+  task automatic test_resets();
+    longint start;
+    int length;
+    int count;
+    logic [31:0] values [USERS];
+
+    // From the random start state, both resets at their minimum length
+    $display("resets: both at minimum length from a random state");
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+    join
+    reg_read_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after cfg_rst_n", 1'b1);
+    reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    check_status("after the first reset");
+
+    // Configuration reset alone during a slot: the slot runs on with its copied settings
+    $display("resets: configuration reset alone during a slot");
+    write_settings(0, 1'b0);
+    push_slot(0);
+    push_upstream(0);
+    wait_accepted(BEATS - 200, "slot 0");
+    cfg_reset_pulse(CFG_RESET_CYCLES);
+    reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL in the first cycle after cfg_rst_n", 1'b1);
+    write_settings(1, 1'b0);
+
+    // Core reset alone while the slot streams out, then a common restart at beat 0
+    $display("resets: core reset alone in the Gram phase");
+    start = cycle;
+    while (!(block_active && block_position > 100)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("timeout waiting for slot 0's Gram phase");
+        finish_run();
+      end
+    end
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      begin
+        // Beat 0 offered from the first cycle after the reset ends
+        while (!core_reset)
+          @(posedge clk);
+        push_slot(1);
+        push_upstream(1);
+        @(posedge rst_n);
+        // Register access in the first cfg_clk cycle after the reset ends
+        reg_read_expect(ADDR_STATUS, 32'h0, "STATUS right after a core reset");
+      end
+    join
+
+    // Both together while slot 1's transforms run
+    $display("resets: both together during a slot");
+    wait_accepted(BEATS - 300, "slot 1");
+    pilot_queue.delete();
+    fork
+      core_reset_pulse(RESET_CYCLES + 7);
+      cfg_reset_pulse(CFG_RESET_CYCLES + 1);
+    join
+    reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL in the first cycle after both resets", 1'b1);
+    wait_quiet("both resets in traffic");
+    check_status("after both resets in traffic");
+
+    $display("resets: with CONFIG_VALID = 0 after both, every beat waits");
+    push_slot(2, 0, 63);
+    wait_cycles(300);
+    if (pilot_queue.size() != 64)
+      fail("a beat was accepted before CONFIG_VALID was set");
+    write_settings(2, 1'b0);
+    wait_accepted(0, "beats after CONFIG_VALID");
+
+    // Length of an undisturbed transfer
+    start = cycle;
+    reg_read_expect(ADDR_ID, ID_VALUE, "ID");
+    length = int'(cycle - start) + 12;
+    // Every cycle while the request crosses and the core answers, then every sixth
+    $display("resets: a register transfer takes up to %0d clk cycles; core reset through it", length);
+    count = 0;
+    for (int d = 0; d < length; d += (d < 24) ? 1 : 6) begin
+      values[count % USERS] = {8'h00, 24'($urandom())};
+      transfer_with_core_reset(d, count % USERS, values[count % USERS]);
+      count++;
+      if (count % USERS == 0 || d + ((d < 24) ? 1 : 6) >= length)
+        for (int u = 0; u < ((count % USERS == 0) ? USERS : count % USERS); u++)
+          reg_read_expect(ADDR_THRESHOLD + 16'(4 * u), values[u], $sformatf("THRESHOLD[%0d] after core resets to %0d", u, d));
+    end
+    $display("resets: configuration reset at each cfg_clk cycle of a transfer");
+    for (int d = 0; d < 9; d++)
+      transfer_with_cfg_reset(d, d % USERS);
+    reg_write_check(ADDR_CONTROL, 32'h1);
+    check_status("after the transfer resets");
+    reg_read_expect(ADDR_ID, ID_VALUE, "ID at the end");
+  endtask
+
+  // Back-to-back slots with credits withheld during the estimate hold, index errors, excess credit
+  task automatic test_credits();
+    UpBlock block;
+    longint start;
+    reset_both();
+    rx_delay_max = 20;
+    write_settings(0, 1'b0);
+    push_slot(0);
+    block = new(BLOCK_SLOT, ENTRIES);
+    for (int e = 0; e < ENTRIES; e++) begin
+      block.index[e] = 9'(e);
+      block.delta[e] = vec_upstream[e];
+    end
+    // Wrong index, and a marker where a nonzero index is expected: both merge as the expected entry
+    block.index[100] = 9'd101;
+    block.index[200] = MARKER;
+    block.delta[200] = '0;
+    up_blocks.push_back(block);
+    expect_index_error = 1'b1;
+    wait_accepted(BEATS - 1, "beat 0");
+    $display("credits: slot 1 runs as the chain head, set during slot 0");
+    write_settings(1, 1'b1);
+    push_slot(1);
+
+    // Stall slot 0's Gram phase in its second group, long enough for slot 1's first write to wait
+    start = cycle;
+    while (!(block_active && !block_is_resync && block_position >= 40)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail("timeout waiting for slot 0's Gram phase");
+        finish_run();
+      end
+    end
+    rx_withhold = 1'b1;
+    $display("credits: chain_out credits withheld at cycle %0d", cycle);
+    wait_cycles(700);
+    rx_withhold = 1'b0;
+    $display("credits: chain_out credits returned at cycle %0d", cycle);
+    wait_phases(2, "the back-to-back slots");
+    wait_quiet("back-pressure and index errors");
+    check_status("after back-pressure and index errors");
+
+    $display("credits: excess credit, then W1C of each flag");
+    rx_excess_request = 1'b1;
+    wait_cycles(100);
+    if (rx_excess_request)
+      fail("bench: excess credit not sent");
+    wait_cycles(20);
+    check_status("after an excess credit");
+    reg_write_check(ADDR_STATUS, 32'h0);
+    check_status("after writing 0 to STATUS");
+    reg_write_check(ADDR_STATUS, 32'h2);
+    check_status("after clearing CHAIN_INDEX_ERROR");
+    reg_write_check(ADDR_STATUS, 32'h4);
+    check_status("after clearing CHAIN_CREDIT_ERROR");
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit_us;
+    limit_us = 40;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: %0d us", limit_us));
+    finish_run();
+  end
+
+  // Main sequence
+  initial begin
+    bench_init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    load_vectors();
+    check_vectors();
+    $display("test %s, seed %0d, cfg_clk phase %0.3f ns", test_name, seed, cfg_phase_ns);
+    wait_cycles(3);
+    case (test_name)
+      "workload": test_workload();
+      "resync": test_resync();
+      "pilot_first": test_pilot_first();
+      "corners": test_corners();
+      "registers": test_registers();
+      "resets": test_resets();
+      "credits": test_credits();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%0d entries and %0d resync blocks checked, %0d register transfers, %0d credits from the node",
+             entries_checked, resync_blocks_checked, transfers, credits_from_dut);
+    finish_run();
+  end
+
+endmodule
