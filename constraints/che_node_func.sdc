@@ -104,5 +104,15 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # asynchronous clocks.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The held request words launch with the request level, which needs two core
+# edges through its synchronizer before the core takes them, so they get two
+# core periods. This bound replaces the one above for these registers only.
+set held_request_words [get_cells {u_register_block.u_crossing.address_pin* u_register_block.u_crossing.write_pin* u_register_block.u_crossing.wdata_pin*}]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from $held_request_words -to [get_clocks clk]
+# The read data is held from the core acknowledge, which needs two cfg_clk
+# edges through its synchronizer before reg_rdata takes it, so it gets one
+# cfg_clk period.
+set held_read_data [get_cells {u_register_block.u_crossing.core_rdata*}]
+set_max_delay $cfg_period -ignore_clock_latency -from $held_read_data -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

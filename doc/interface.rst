@@ -174,12 +174,17 @@ the following:
 * ``rst_n`` is not asserted.
 * Settings exist. Either the first beat of a slot has copied them since the
   core reset, or CONFIG_VALID is 1 now.
-* The frame that the next beat goes to is free. User u writes frame ``u % 2``,
-  which is busy while the transform of an earlier user still owns it.
+* The hub's input stage is empty, or its beat is written into its frame in
+  this cycle. User u writes frame ``u % 2``, which is busy while the
+  transform of an earlier user still owns it.
 
-Frames fill at one beat per cycle while they are free, so ``pilot_ready``
-falls after at most 128 beats of a slot and then follows the transform
-engine.
+A beat whose frame is still busy is accepted into the hub's input stage and
+waits there until the frame is free, and ``pilot_ready`` stays low while it
+waits. This is how a slot's beat 0 (and a beat 0 after a misplaced
+``pilot_first``) is taken while the last users of the previous slot are still
+in the engine. Frames fill at one beat per cycle while they are free, so
+``pilot_ready`` falls after at most 129 beats of a slot and then follows the
+transform engine.
 
 The sequencer counts beats within a slot. After a core reset, and after the
 error at count 0 below, it waits for a beat with ``pilot_first``.

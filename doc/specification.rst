@@ -242,14 +242,16 @@ L_DELTA, the tree, the FIFO and the credit), fewer than the 32 credits of the
 FIFO, so they never stall the phase. The 16 chain credits likewise cover a
 credit round trip of about 8 cycles.
 
-In back-to-back slots the pilot source runs ahead of the engine. Frame 0 frees
-when user 6 of slot n finishes, so beat 0 of slot n+1 is accepted then and
-waits T_XFORM - 64 cycles (400 or 208) in its frame until user 7 has finished.
-The node then completes one slot every 8 x T_XFORM cycles (3,712, or about
-2,200 with the estimate hold below), and the time from beat 0 to entry 287
-grows to about 4,540 or 2,830. The waiting is queueing behind the previous
-slot and not part of its update, so the slot figure below starts at the later
-of beat 0 and the previous slot's entry 287.
+In back-to-back slots the pilot source runs ahead of the engine. Beat 0 of
+slot n+1 is accepted into the hub's input stage right after beat 511 of slot n
+and waits there until frame 0 frees, when user 6 of slot n finishes. The rest
+of user 0 then waits in frame 0 until user 7 has finished. The node completes
+one slot every 8 x T_XFORM cycles (3,712, or about 2,200 with the estimate hold
+below), and the time from beat 0 to entry 287 grows to about 4,940 with one
+butterfly (printed as ``slot_beat0_cycles`` by the workload run) or about 2,830
+with two. The waiting is queueing behind the previous slot and not part of its
+update, so the slot figure below starts at the later of beat 0 and the previous
+slot's entry 287.
 
 Estimate hold
 ~~~~~~~~~~~~~

@@ -15,7 +15,9 @@ TILE_SCAN := flow/scan/scan.tcl
 
 # Settings by stage
 TILE_PERIOD := 813.8
-TILE_WIDTH := 54.0
+# Width for a 2.2:1 node outline: with seven columns at pitch p = w + 11.7 in 60% of the node's width W,
+# W = 11.67p and H = W / 2.2 = 2h + 22.7, which for the placed tile area w x h = 13,200 um2 gives w = 67.1 um
+TILE_WIDTH := 67.12
 TILE_UTILIZATION := 0.58
 TILE_AREA_GROWTH := 1.2
 TILE_PLACE_DENSITY := 0.62

@@ -151,7 +151,7 @@ for {set column 0} {$column < 7} {incr column} {
 # Place L7 and L8 east of the hub, under the strip
 place_macro -macro_name [[dict get $tiles 14] getName] -location [list $hub_x1 $margin_um] -orientation R0
 place_macro -macro_name [[dict get $tiles 15] getName] \
-  -location [list [expr {$inner_x - $tile_width}] $margin_um] -orientation R0
+  -location [list [snap_down [expr {$inner_x - $tile_width}] $x_grid] $margin_um] -orientation R0
 
 # Place the hub SRAMs in four columns one bump pitch apart, pins west
 # Estimate SRAMs sit in the two west columns, the upper one beside the row
@@ -287,80 +287,116 @@ set pilot_west [expr {int([llength $pilot_ports] * ($hub_centre - $hub_x0) / ($d
 place_pin_group [lrange $pilot_ports 0 [expr {$pilot_west - 1}]] notch [expr {$hub_x0 + 1.0}] [expr {$hub_centre - 1.0}]
 place_pin_group [lrange $pilot_ports $pilot_west end] notch [expr {$hub_centre + 1.0}] [expr {$die_width - $margin_um - 1.0}]
 
-# Keep the chain input and credit registers at the west end of the row channel
-# The 440 ps chain budget leaves about 300 ps from the pin to the register, so
-# they must sit at the edge rather than beside the merge in the hub. The
-# registers are found from the chain_in_* port nets, through one gate.
-set edge_flops {}
-foreach port [ports_matching chain_in_*] {
-  set port_net [[$block findBTerm $port] getNet]
-  set nets [list $port_net]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
-        lappend nets [$other getNet]
-      }
-    }
-  }
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
+# Find the registers behind input ports, directly or through one gate
+proc port_registers {ports} {
+  set flops {}
+  foreach port $ports {
+    set bterm [$::block findBTerm $port]
+    set port_net [$bterm getNet]
+    set nets [list $port_net]
+    foreach iterm [$port_net getITerms] {
       set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}} {
-        dict set edge_flops [$inst getName] $inst
+      if {[string match SDFH* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D QN}} {
+          dict set flops [$inst getName] [list $inst $pin_x]
+        }
       }
     }
   }
-}
-if {[dict size $edge_flops] < [llength [ports_matching chain_in_*]]} {
-  error "found only [dict size $edge_flops] chain-in registers"
+  if {[dict size $flops] < [llength $ports]} {
+    error "found only [dict size $flops] registers behind [llength $ports] ports"
+  }
+  return $flops
 }
 
-# Place them by hand in the rows there and fix them, since a placement region
-# this small makes the global placer diverge (GPL-0304)
-set fence_x0 [ord::microns_to_dbu [expr {$margin_um + 1.0}]]
-set fence_x1 [ord::microns_to_dbu [expr {$margin_um + $::env(NODE_EDGE_FENCE)}]]
-set fence_y0 [ord::microns_to_dbu [expr {$row_channel_y0 + $macro_halo}]]
-set fence_y1 [ord::microns_to_dbu [expr {$row_channel_y0 + $row_channel - $macro_halo}]]
-set taken {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isPlaced] && [$box xMin] < $fence_x1 && [$box xMax] > $fence_x0 && [$box yMin] < $fence_y1 && [$box yMax] > $fence_y0} {
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# Place registers by hand in the rows of a box, each as near its pin's x as the
+# rows allow, and fix them. A placement region this small makes the global
+# placer diverge (GPL-0304).
+proc fix_registers {flops x0 y0 x1 y1 label} {
+  set fence_x0 [ord::microns_to_dbu $x0]
+  set fence_x1 [ord::microns_to_dbu $x1]
+  set fence_y0 [ord::microns_to_dbu $y0]
+  set fence_y1 [ord::microns_to_dbu $y1]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box xMin] < $fence_x1 && [$box xMax] > $fence_x0 && [$box yMin] < $fence_y1 && [$box yMax] > $fence_y0} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-}
-set pending [lsort -dictionary [dict keys $edge_flops]]
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMin] < $fence_y0 || [$row_box yMax] > $fence_y1 || [$row_box xMin] > $fence_x0 || [$row_box xMax] < $fence_x1} continue
-  set site_width [[$row getSite] getWidth]
-  set x [expr {[$row_box xMin] + (($fence_x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-  while {[llength $pending] && $x < $fence_x1} {
-    set inst [dict get $edge_flops [lindex $pending 0]]
+  set rows {}
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $fence_y0 || [$row_box yMax] > $fence_y1 || [$row_box xMin] > $fence_x0 || [$row_box xMax] < $fence_x1} continue
+    lappend rows $row
+  }
+  set order [lsort -integer -index 1 [lmap name [dict keys $flops] {list $name [lindex [dict get $flops $name] 1]}]]
+  foreach entry $order {
+    lassign [dict get $flops [lindex $entry 0]] inst pin_x
     set width [[$inst getMaster] getWidth]
-    set clear 1
-    foreach box $taken {
-      if {$x < [lindex $box 2] && [lindex $box 0] < $x + $width && [$row_box yMin] < [lindex $box 3] && [lindex $box 1] < [$row_box yMax]} {
-        set clear 0
+    set best {}
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set start [expr {max($fence_x0, min($fence_x1 - $width, $pin_x - $width / 2))}]
+      set start [expr {[$row_box xMin] + (($start - [$row_box xMin]) / $site_width) * $site_width}]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64} {
+        set x [expr {$start + $step * $site_width}]
+        if {$x < $fence_x0 || $x + $width > $fence_x1} continue
+        set clear 1
+        foreach box $taken {
+          if {$x < [lindex $box 2] && [lindex $box 0] < $x + $width && [$row_box yMin] < [lindex $box 3] && [lindex $box 1] < [$row_box yMax]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set cost [expr {abs($x - $pin_x)}]
+          if {$best eq {} || $cost < [lindex $best 0]} {
+            set best [list $cost $x $row]
+          }
+          break
+        }
       }
     }
-    if {$clear && $x + $width <= $fence_x1} {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [$row_box yMin]
-      $inst setPlacementStatus FIRM
-      lappend taken [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
-      set pending [lrange $pending 1 end]
-      set x [expr {$x + $width + 4 * $site_width}]
-    } else {
-      set x [expr {$x + $site_width}]
+    if {$best eq {}} {
+      error "$label register [$inst getName] found no room"
     }
+    lassign $best cost x row
+    set row_box [$row getBBox]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
   }
+  puts [format "fixed %d %s registers" [dict size $flops] $label]
 }
-if {[llength $pending]} {
-  error "[llength $pending] chain-in registers found no room at the west edge"
-}
-puts [format "fixed %d chain-in registers at the west end of the row channel" [dict size $edge_flops]]
+
+# Keep the chain input and credit registers at the west end of the row channel
+# The 440 ps chain budget leaves about 300 ps from the pin to the register, so
+# they must sit at the edge rather than beside the merge in the hub.
+fix_registers [port_registers [ports_matching chain_in_*]] \
+  [expr {$margin_um + 1.0}] [expr {$row_channel_y0 + $macro_halo}] \
+  [expr {$margin_um + $::env(NODE_EDGE_FENCE)}] [expr {$row_channel_y0 + $row_channel - $macro_halo}] chain-in
+
+# Keep the pilot input registers in a band under their pins on the notch's south edge
+# The 290 ps pilot budget leaves about 450 ps from the pin to the register, and
+# the 386 pins spread over 360 um, so each register sits below its own pin.
+set pilot_inputs [lsearch -all -inline -not [ports_matching pilot_*] pilot_ready]
+fix_registers [port_registers $pilot_inputs] \
+  [expr {$notch_x + 1.0}] [expr {$inner_notch_y - $::env(NODE_PILOT_BAND)}] \
+  [expr {$inner_x - 1.0}] $inner_notch_y pilot
 
 # Stop on a port left unplaced
 foreach bterm [$block getBTerms] {

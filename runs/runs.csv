@@ -1,0 +1,12 @@
+run,date,level,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
+S1,2026-12-22,che_tile,trial,synthesis,,,,,,4742,32582,BUTTERFLIES=1 RVT-only trial map for the count
+S2,2026-12-22,che_tile,trial,synthesis,,,,,,6549,47323,BUTTERFLIES=2 RVT-only trial map for the count
+S3,2026-12-22,che_node,trial,synthesis,,,,,,,21379,top alone RVT-only trial map for the count
+T1,2026-12-22,che_tile,19:40,placement,-121.0,,,,,5725,45253,scan_en daisy-chained by repair; die 54 x 230.85
+T2,2026-12-22,che_tile,20:15,placement,-9.0,-26.7,,,,,48267,own scan_en tree
+T3,2026-12-22,che_tile,20:30,placement,-3.8,-24.7,,,,,,
+T4,2026-12-22,che_tile,20:36,placement,-26.5,-677,14.5,,,6098,48883,scan_mode to clock-gate SE paths; die 54 x 245.7
+T5,2026-12-22,che_tile,20:36,placement,42.0,0,,,,6098,48883,scan held by case analysis in func; die 67.12 x 196.56; 51.3% placed
+N1,2026-12-22,che_node,20:36,placement,-528.0,-16566.5,,,,,35147,chain-in and scan-in registers far from their pins
+N2,2026-12-22,che_node,20:36,placement,,,,,,,35147,global placement diverged (GPL-0304)
+N3,2026-12-22,che_node,20:36,placement,9.3,0,,,,,35147,edge registers fixed at the west edge; die 753.84 x 514.08 (1.47:1)

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# Layout picture from placement boxes
+
+import struct
+import sys
+import zlib
+
+COLORS = {
+    "macro": (150, 150, 170),
+    "flop": (40, 90, 200),
+    "gate": (230, 40, 40),
+    "buffer": (60, 170, 60),
+    "logic": (240, 170, 40),
+    "outline": (0, 0, 0),
+}
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(tag, data):
+        return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 6))
+                     + chunk(b"IEND", b""))
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("layout_picture: FAIL, usage: layout_picture.py BOXES PNG WIDTH")
+        return 2
+    boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+
+    # Read the outline and the boxes
+    outline = None
+    boxes = []
+    with open(boxes_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "outline":
+                values = [float(v) for v in fields[1:]]
+                outline = list(zip(values[0::2], values[1::2]))
+            else:
+                boxes.append((fields[0], *[float(v) for v in fields[1:5]]))
+    if not outline or not boxes:
+        print(f"layout_picture: FAIL, no outline or no cells in {boxes_path}")
+        return 1
+
+    # Scale the outline's bounding box to the picture
+    x_min = min(x for x, _ in outline)
+    y_min = min(y for _, y in outline)
+    x_max = max(x for x, _ in outline)
+    y_max = max(y for _, y in outline)
+    scale = (width - 1) / (x_max - x_min)
+    height = int((y_max - y_min) * scale) + 1
+    pixels = bytearray([255]) * (width * height * 3)
+
+    def fill(x0, y0, x1, y1, color):
+        left = max(0, int((x0 - x_min) * scale))
+        right = min(width - 1, max(left, int((x1 - x_min) * scale)))
+        top = max(0, int((y_max - y1) * scale))
+        bottom = min(height - 1, max(top, int((y_max - y0) * scale)))
+        for y in range(top, bottom + 1):
+            start = (y * width + left) * 3
+            pixels[start:start + (right - left + 1) * 3] = bytes(color) * (right - left + 1)
+
+    # Draw macros first, cells over them, then the outline
+    for kind in ["macro", "logic", "buffer", "flop", "gate"]:
+        for box in boxes:
+            if box[0] == kind:
+                fill(*box[1:], COLORS[kind])
+                if kind == "macro":
+                    fill(box[1], box[2], box[3], box[2], COLORS["outline"])
+                    fill(box[1], box[4], box[3], box[4], COLORS["outline"])
+                    fill(box[1], box[2], box[1], box[4], COLORS["outline"])
+                    fill(box[3], box[2], box[3], box[4], COLORS["outline"])
+    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
+        fill(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), COLORS["outline"])
+
+    write_png(png_path, width, height, pixels)
+    print(f"layout_picture: wrote {png_path} ({width} x {height})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
