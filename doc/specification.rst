@@ -311,6 +311,8 @@ A receiver holds a 16-entry buffer. After a core reset it waits CREDIT_WAIT =
 64 cycles, longer than the release skew of the shared reset, and then returns
 16 credits as one pulse a cycle on ``chain_in_credit``. Afterwards it returns
 one credit for every entry that leaves the buffer, whether merged or dropped.
+Each pulse is decided in the hub and leaves from a register at the west edge
+one cycle later, so a credit returns 3 cycles after its entry leaves the buffer.
 A sender's count starts at 0 and never exceeds 16. It sends only while its
 count is above 0. A credit that would take the count above 16 sets the sticky
 CHAIN_CREDIT_ERROR and is not counted.
@@ -469,32 +471,34 @@ Floorplan
 The outline is an L with a bounding box of about 2.2:1. The northeast corner,
 40% of the width and 45% of the height, is notched for the front end. The
 outline is fixed at RTL freeze from the tile area of the trial placement, and
-it has not been declared yet. The sizes below are the first estimate.
+it has not been declared yet. The sizes below come from the trial placement of
+run T5 (see the run records).
 
 ::
 
-   y=345 +-----+-----+-----+-----+-----+-----+-----+
+   y=415 +-----+-----+-----+-----+-----+-----+-----+
          | U0  | U1  | U2  | U3  | U4  | U5  | U6  |   notch for the front end
-         |     |     |     |     |     |     |     |   (303 x 155 um)
-         +=====+=====+=====+=====+=====+=====+=====+-----------+----------------+ 0.55 H
+         |     |     |     |     |     |     |     |   (364 x 186 um)
+         +=====+=====+=====+=====+=====+=====+=====+-----------+----------------+ y=229
    chain |  row channel: port registers, tree level 1 |   hub     |  strip         |
    in -> +-----+-----+-----+-----+-----+-----+-----+  SRAMs,   +-------+--------+
          | L0  | L1  | L2  | L3  | L4  | L5  | L6  |  tree     |  L7   |  L8    | -> chain
          |     |     |     |     |     |     |     |  root,    |       |        |    out
          |     |     |     |     |     |     |     |  merge    |       |        |
    y=0   +-----+-----+-----+-----+-----+-----+-----+-----------+-------+--------+
-        x=0                                      x=455       x=626            x=758
+        x=0                                      x=546       x=761            x=910
 
 The upper tiles U0 to U6 are mirrored so that their pins face south. The pins
 of every tile face the row channel, or for L7 and L8 the strip under the
 notch. The hub sits under the notch beside its inner corner. The pilot pins
-are on the inner edges of the notch, most of them on its south edge directly
-above the hub, so the pilot bus enters the hub without crossing a tile. Chain
-out leaves through the strip to the east edge of the lower leg, and chain in
-arrives on the west edge along the row channel. The register port is on the
-north edge of the west leg and reaches the hub through a channel between upper
-tiles. ``clk`` and ``rst_n`` enter on the south edge of the notch above the
-hub.
+are on the south edge of the notch directly above the hub and the strip, so
+the pilot bus enters the hub without crossing a tile, and each pilot input
+register is placed under its own pin. Chain out leaves through the strip to
+the east edge of the lower leg, and chain in arrives on the west edge along the
+row channel, where its input registers are placed. The register port is on the
+north edge of the west leg and reaches the hub through the channel between U5
+and U6. ``clk`` and ``rst_n`` enter on the south edge of the notch above the
+hub centre.
 
 Tile size
 ~~~~~~~~~
@@ -502,30 +506,34 @@ Tile size
 Cell area grows by 8 to 24% from the scan netlist to the routed tile. The tile
 is therefore sized from its placed area with scan, clock tree and repair at
 58% utilization, and until that is known from the synthesized area x 1.2 /
-0.58. For 28,000 cells the synthesized area is about 4,320 um², which gives
-about 8,900 um². Seven tiles and six channels of at most 12 um fit the west
-leg at a width of 54 um, so the tile is about 54 x 164 um. The first synthesis
-of the tile came out about a third larger than this estimate, at about 5,700
-um², so the tile grows to about 54 x 231 um and the outline will be derived
-again before RTL freeze.
+0.58. The plan's 28,000 cells (about 4,320 um²) gave a tile of about 54 x 164
+um. The tile synthesizes to 48,883 cells and 6,098 um² (run T4), so its core is
+6,098 x 1.2 / 0.58 = 12,617 um².
+
+The tile's width sets the outline's aspect ratio. Seven columns at a pitch
+p = w + 11.9 um fill 60% of the node's width W, so W = 11.67 p. The height is
+two tiles, the row channel and the margins, H = 2h + 21.6 um, and H = W / 2.2.
+With w x h fixed by the area, w = 67.1 um and h = 196.6 um.
 
 .. table:: Main sizes
 
    ===================  ========================  ==============================================
    item                 size                      derivation
    ===================  ========================  ==============================================
-   tile                 54 x 164 um               4,320 um² x 1.2 / 0.58, 54 um wide
-   west leg width       455 um (0.6 W)            7 x 54 + 6 x 12 + edge
-   height H             345 um                    2 x 164 + row channel 12 + edges
-   width W              758 um                    455 / 0.6, bounding box 2.2:1
-   notch                303 x 155 um              0.4 W x 0.45 H
-   hub                  about 171 x 190 um        0.6 W to 0.83 W, under the notch
-   die area             about 214,000 um²         758 x 345 minus the notch
+   tile                 67.12 x 196.56 um         12,617 um² of core plus 1.08 um margins
+   tile pitch           79.06 um                  tile plus an 11.94 um channel
+   west leg width       541.5 um (0.6 W)          7 x 67.12 + 6 x 11.94 + 2 margins
+   height H             414.7 um                  2 x 196.56 + row channel 17.3 + 2 margins
+   width W              909.8 um                  541.5 / 0.6, bounding box 2.19:1
+   notch                364.0 x 185.8 um          0.40 W x 0.448 H
+   hub                  215.7 x 224.6 um          x 545.8 to 761.5, under the notch
+   strip under notch    28.1 um                   between L7, L8 and the notch
+   die area             309,689 um²               909.8 x 414.7 minus the notch
    ===================  ========================  ==============================================
 
-Channels between tiles are at most 12 um. Rows in channels under 14 um get
-their well taps by script or carry no cells. A tile has about 150 pins on its
-54-um edge, about one every 0.36 um, which is several M5 tracks apart.
+Channels between tiles are 11.94 um, under the 12 um limit. Rows in channels
+under 14 um get their well taps by script or carry no cells. A tile has 150
+pins on its 67-um north edge, on M5 every 7 tracks.
 
 Hub
 ~~~
@@ -535,11 +543,10 @@ merge, the sequencer and the register block. The two ``fakeram_256x128`` are
 16.7 x 84 um and the four ``fakeram_256x64`` are 16.7 x 42 um, 5,620 um² in
 all. The 16,000 cells of synthesized top logic will grow to about 22,000 with
 hold buffers at the SRAM inputs and repeaters on the long lanes, and the hub
-and the row channel keep room for them. The first synthesis of the top gives
-about 41,000 cells and 5,700 um², well above that estimate. At 50% utilization
-this logic needs about 11,500 um², which with the 5,620 um² of SRAMs still
-fits the hub (about 32,500 um²) and the row channel, but with less room for
-repair. Each SRAM keeps a strip at its pin edge for the five or so hold
+and the row channel keep room for them. The flow's synthesis of the top gives
+35,147 cells (run N3), well above that estimate, because the 16 lanes carry
+about 3,800 flip-flops and the chain merge with its FIFOs about 10,900 cells.
+It places in the hub (about 48,400 um²), the row channel and the strip. Each SRAM keeps a strip at its pin edge for the five or so hold
 buffers that each input needs. The SRAMs stay in their drawn orientation with
 pins on the west edge, because their M4 power pins meet vertical straps only
 that way. The estimate SRAMs face west toward the row channel, and the Gram

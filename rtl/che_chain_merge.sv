@@ -160,6 +160,7 @@ module che_chain_merge
   logic [6:0] wait_count;
   logic [4:0] credits_owed;
   logic       credits_release;
+  logic       credit_due;
 
   assign credits_release = wait_count == 7'(CREDIT_WAIT - 1);
 
@@ -167,6 +168,7 @@ module che_chain_merge
     if (!rst_n) begin
       wait_count <= '0;
       credits_owed <= '0;
+      credit_due <= 1'b0;
       chain_in_credit <= 1'b0;
     end else begin
       if (wait_count != 7'(CREDIT_WAIT)) begin
@@ -176,7 +178,9 @@ module che_chain_merge
                       - 5'(credits_owed != '0)
                       + 5'(buffer_pop)
                       + (credits_release ? 5'(CHAIN_CREDITS) : 5'd0);
-      chain_in_credit <= credits_owed != '0;
+      // Decide the pulse in the hub and send it from the west edge a cycle later
+      credit_due <= credits_owed != '0;
+      chain_in_credit <= credit_due;
     end
   end
 

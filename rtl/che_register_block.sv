@@ -62,20 +62,33 @@ module che_register_block (
     .access_rdata   (access_rdata)
   );
 
-  // Decode writes
+  // Decode the held address one cycle ahead of the access
+  logic       select_control;
+  logic       select_command;
+  logic       select_status;
+  logic [7:0] select_threshold;
+
+  always_ff @(posedge clk) begin
+    select_control <= access_address == CONTROL_ADDRESS;
+    select_command <= access_address == COMMAND_ADDRESS;
+    select_status <= access_address == STATUS_ADDRESS;
+    for (int user = 0; user < 8; user++) begin
+      select_threshold[user] <= access_address == THRESHOLD_ADDRESS + 16'(4 * user);
+    end
+  end
+
+  // Qualify the decoded writes with the access
   logic       write_access;
   logic       write_control;
+  logic       write_command;
   logic       write_status;
   logic [7:0] write_threshold;
 
   assign write_access = access_valid && access_write;
-  assign write_control = write_access && access_address == CONTROL_ADDRESS;
-  assign write_status = write_access && access_address == STATUS_ADDRESS;
-
-  for (genvar user = 0; user < 8; user++) begin : g_threshold_write
-    assign write_threshold[user] = write_access
-                                   && access_address == THRESHOLD_ADDRESS + 16'(4 * user);
-  end
+  assign write_control = write_access && select_control;
+  assign write_command = write_access && select_command;
+  assign write_status = write_access && select_status;
+  assign write_threshold = {8{write_access}} & select_threshold;
 
   // Configuration, cleared only by the configuration reset
   always_ff @(posedge clk) begin
@@ -85,7 +98,7 @@ module che_register_block (
       cfg_threshold <= '0;
       resync_request <= 1'b0;
     end else begin
-      resync_request <= write_access && access_address == COMMAND_ADDRESS && access_wdata[0];
+      resync_request <= write_command && access_wdata[0];
       if (write_control) begin
         cfg_valid <= access_wdata[0];
         cfg_chain_head <= access_wdata[1];
@@ -121,19 +134,19 @@ module che_register_block (
     end
   end
 
-  // Select read data
-  always_comb begin
-    access_rdata = '0;
+  // Select read data into a flip-flop, one cycle ahead of the access
+  always_ff @(posedge clk) begin
+    access_rdata <= '0;
     case (access_address)
-      ID_ADDRESS:         access_rdata = ID_VALUE;
-      CONTROL_ADDRESS:    access_rdata = {30'd0, cfg_chain_head, cfg_valid};
-      STATUS_ADDRESS:     access_rdata = {22'd0, gram_valid, resync_pending, 5'd0,
-                                          chain_credit_error, chain_index_error, pilot_first_error};
-      SLOT_COUNT_ADDRESS: access_rdata = slot_count;
+      ID_ADDRESS:         access_rdata <= ID_VALUE;
+      CONTROL_ADDRESS:    access_rdata <= {30'd0, cfg_chain_head, cfg_valid};
+      STATUS_ADDRESS:     access_rdata <= {22'd0, gram_valid, resync_pending, 5'd0,
+                                           chain_credit_error, chain_index_error, pilot_first_error};
+      SLOT_COUNT_ADDRESS: access_rdata <= slot_count;
       default: begin
         for (int user = 0; user < 8; user++) begin
           if (access_address == THRESHOLD_ADDRESS + 16'(4 * user)) begin
-            access_rdata = {8'd0, cfg_threshold[24 * user +: 24]};
+            access_rdata <= {8'd0, cfg_threshold[24 * user +: 24]};
           end
         end
       end

@@ -98,8 +98,20 @@ module che_register_crossing (
     end
   end
 
-  // Perform the access only outside core reset
-  assign access_valid = core_busy && rst_n;
+  // Perform the access one cycle after the fields are taken, outside core reset
+  // The extra cycle lets the register block decode the address into flip-flops,
+  // so its decode and read mux need not sit next to every register they reach.
+  logic core_settled;
+
+  always_ff @(posedge clk) begin
+    if (!config_rst_n) begin
+      core_settled <= 1'b0;
+    end else begin
+      core_settled <= core_busy && !access_valid;
+    end
+  end
+
+  assign access_valid = core_busy && core_settled && rst_n;
 
   always_ff @(posedge clk) begin
     if (!config_rst_n) begin

@@ -10,3 +10,9 @@ T5,2026-12-22,che_tile,20:36,placement,42.0,0,,,,6098,48883,scan held by case an
 N1,2026-12-22,che_node,20:36,placement,-528.0,-16566.5,,,,,35147,chain-in and scan-in registers far from their pins
 N2,2026-12-22,che_node,20:36,placement,,,,,,,35147,global placement diverged (GPL-0304)
 N3,2026-12-22,che_node,20:36,placement,9.3,0,,,,,35147,edge registers fixed at the west edge; die 753.84 x 514.08 (1.47:1)
+N4,2026-12-22,che_node,20:36,placement,-269.0,-11700.0,,,,,35147,new 909.8 x 414.7 outline; pilot input registers and register crossing far from their pins
+N5,2026-12-22,che_node,20:36,placement,-206.5,-5607.6,,,,,35147,pilot registers fixed under their pins; request synchronizer left at the north pins
+N6,2026-12-22,che_node,20:36,placement,-93.6,-6049.9,,,,,35147,request synchronizer fixed in the hub; register read mux spread between hub and pins
+N7,2026-12-22,che_node,22:40,placement,-171.9,-3745.6,,,,,34750,registered address decode and read data; access registers drifted north
+N8,2026-12-22,che_node,22:40,placement,-16.9,-22.3,,,,,34750,access registers fixed in the hub; chain_in_credit and chain_out_delta[10] left
+N9,2026-12-22,che_node,23:00,placement,0.7,0,,,,,34883,credit pulse decided a cycle ahead in the hub; chain-out registers fixed at the east edge

@@ -351,7 +351,7 @@ proc fix_registers {flops x0 y0 x1 y1 label} {
       set site_width [[$row getSite] getWidth]
       set start [expr {max($fence_x0, min($fence_x1 - $width, $pin_x - $width / 2))}]
       set start [expr {[$row_box xMin] + (($start - [$row_box xMin]) / $site_width) * $site_width}]
-      foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64} {
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64 96 -96 128 -128 192 -192} {
         set x [expr {$start + $step * $site_width}]
         if {$x < $fence_x0 || $x + $width > $fence_x1} continue
         set clear 1
@@ -397,6 +397,35 @@ set pilot_inputs [lsearch -all -inline -not [ports_matching pilot_*] pilot_ready
 fix_registers [port_registers $pilot_inputs] \
   [expr {$notch_x + 1.0}] [expr {$inner_notch_y - $::env(NODE_PILOT_BAND)}] \
   [expr {$inner_x - 1.0}] $inner_notch_y pilot
+
+# Keep the chain output registers and the downstream credit register at the east
+# edge, in the strip under the notch, since the 420 ps output budget leaves about
+# 350 ps for the wire
+fix_registers [port_registers [ports_matching chain_out_*]] \
+  [expr {$inner_x - 24.0}] [expr {$row_channel_y0 + $macro_halo}] \
+  [expr {$inner_x - 1.0}] [expr {$inner_notch_y - $::env(NODE_PILOT_BAND) - 1.0}] chain-out
+
+# Keep the core side of the register crossing in the hub
+# The register pins sit on the north edge of the west leg, about 300 um from the
+# hub. Left free, the placer puts the request synchronizer and the access
+# registers near the pins, and the synchronized request then drives the access
+# registers' enables over that distance in one cycle. The long wires belong on
+# the held request words, which have two core periods.
+set crossing_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match "u_register_block.u_crossing.u_request_sync.stage*" $name]
+      || [string match "u_register_block.u_crossing.request_sync*" $name]
+      || [string match "u_register_block.access_*" $name]} {
+    dict set crossing_flops $name [list $inst [ord::microns_to_dbu [expr {$notch_x + 44.0}]]]
+  }
+}
+if {[dict size [dict filter $crossing_flops key *request_sync*]] != 2 || [dict size $crossing_flops] < 40} {
+  error "found [dict size $crossing_flops] core-side register crossing flops, expected the 2 synchronizer stages and the access registers"
+}
+fix_registers $crossing_flops [expr {$notch_x + 32.0}] [expr {$inner_notch_y - 24.0}] \
+  [expr {$notch_x + 56.0}] [expr {$inner_notch_y - $::env(NODE_PILOT_BAND) - 1.0}] "register crossing"
 
 # Stop on a port left unplaced
 foreach bterm [$block getBTerms] {

@@ -4,7 +4,7 @@ Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna mas
 
 ![Placed node](runs/pictures/che_node_place.png)
 
-The picture shows the placed node from run N4: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub.
+The picture shows the placed node from run N9: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub.
 
 ## Status
 
@@ -12,14 +12,14 @@ The RTL, the reference model, the testbenches and the flow through placement exi
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,142 | node bench workload, see runs/N4 |
+| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,142 | node bench workload |
 | Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload |
 | chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 4 | node bench workload |
 | tile cells (synthesized) | about 28,000 (limit 56,000) | 48,883 | run T5 |
-| top cells (synthesized) | about 16,000 (limit 32,000) | 35,147 | run N4 |
+| top cells (synthesized) | about 16,000 (limit 32,000) | 34,883 | run N9 |
 | tile setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +42.0 ps | run T5 |
-| node setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | see runs/runs.csv | run N4 |
-| outline | L, about 2.2:1 | 909.8 x 414.7 um, 2.19:1 | run N4 |
+| node setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +0.7 ps | run N9 |
+| outline | L, about 2.2:1 | 909.8 x 414.7 um, 2.19:1 | runs T5, N9 |
 | tile utilization | 58% | 51.3% placed, before clock tree | run T5 |
 | hold, routing, DRC, LVS, IR drop, Vt mix, leakage | requirements | not run yet | |
 
@@ -39,7 +39,7 @@ Other targets: `make vectors` regenerates the test vectors from the reference mo
 
 ## Tools
 
-The project needs the tools of the `chip` machine: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which the flow reads at run time. The sign-off of the block is the installed `signoff` command, configured in `signoff/che_tile.toml` and `signoff/che_node.toml`. Its limits files are the specification's and are not edited here.
+The project needs these installed tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, which the flow reads at run time. The sign-off of the block is the installed `signoff` command, configured in `signoff/che_tile.toml` and `signoff/che_node.toml`. Its limits files are the specification's and are not edited here.
 
 ## Layout of the repository
 
@@ -59,6 +59,6 @@ The project needs the tools of the `chip` machine: Yosys with `read_slang`, Open
 ## Open items
 
 - Clock trees, routing, GDS, the hand-off views and every layout, timing and deck check of `signoff` are not run yet, and neither are gate-level simulation, equivalence, the scan shift simulation and the Vt and leakage figures.
-- The tile has 48,883 synthesized cells against the planned 28,000, and the top 35,147 against 16,000. Both stay under the specification's cell limits. The outline was derived again from the real tile area (run T5).
+- The tile has 48,883 synthesized cells against the planned 28,000, and the top 34,883 against 16,000. Both stay under the specification's cell limits. The outline was derived again from the real tile area (run T5).
 - Node mutants: 24 of 30 caught in the first draw against a bar of 26 (see `signoff/pending`).
 - A two-node test of a core reset across a slot boundary (second review, case 2) is not built. The rule is stated in the interface specification.
