@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

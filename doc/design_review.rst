@@ -7,7 +7,8 @@ revised plan worked four more cases. Every finding led to a change of the
 plan except finding 4, which is a ruling. The table keeps each finding with
 the test or run that covers it. Runs named ``+test=...`` are runs of the node
 testbench ``tb/che_node_tb.sv``, and the status column records how far each
-check has got.
+check has got. A run marked as passing passes in the sign-off tool's bench
+check on the current RTL.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -26,7 +27,7 @@ check has got.
      - Transform values are 13 bits in the pilot buffer and the butterflies.
        The specification derives their bound and that of the estimates.
      - ``+test=corners``
-     - in testbench
+     - passes
    * - 2
      - In back-to-back slots slot n+1 writes its estimates into the SRAM that
        the Gram phase of slot n still reads as old, and collides with those
@@ -34,8 +35,8 @@ check has got.
      - serious
      - The sequencer holds the first estimate write of slot n+1 until slot n
        has loaded its last operand group. The tile keeps the held estimates.
-     - ``+test=workload``, ``+test=backpressure``
-     - in testbench
+     - ``+test=workload``, ``+test=credits`` (back-pressure during the hold)
+     - passes
    * - 3
      - Resync commands written to each node separately cut at different slots,
        so a node merges the Gram of its upstream node as deltas without an
@@ -43,16 +44,16 @@ check has got.
      - serious
      - Only the head takes the command. The marker (index 511) travels in the
        chain and every node cuts at the same slot.
-     - ``+test=resync``
-     - in testbench
+     - ``+test=resync``, ``+test=pilot_first``, ``+test=workload``
+     - passes
    * - 4
      - The round trip scales estimates by 1/64, so a flat channel of +100 gives
        2 (1 in groups 5 to 7) and -100 gives -1.
      - ruling
      - None. The requirements make every pass halve. The specification states
        the scale and the rounding offset, and the model carries them.
-     - model case ``flat``
-     - vectors generated
+     - model case ``flat``, ``+test=registers`` (flat +100 and -100), the tile bench
+     - passes
    * - 5
      - A node that resets alone either stops the chain for lack of credits or
        overruns the count of its upstream node with 16 fresh credits.
@@ -60,7 +61,7 @@ check has got.
      - The four nodes share the core reset. Credits return after CREDIT_WAIT,
        a count never exceeds 16, and an excess credit sets an error.
      - ``+test=resets``, ``+test=credits``
-     - in testbench
+     - passes
    * - 6
      - A core reset at beat 200 makes that beat user 0, subcarrier 0, and
        every later slot mixes users with no error.
@@ -68,7 +69,7 @@ check has got.
      - ``pilot_first`` marks beat 0. Beats are dropped until one carries it,
        and one at a nonzero count sets an error and restarts the slot.
      - ``+test=pilot_first``, ``+test=resets``
-     - in testbench
+     - passes
    * - 7
      - A threshold written during the threshold test of a user applies to some
        taps and not others, and a core reset that clears the chain head leaves
@@ -76,16 +77,17 @@ check has got.
      - serious
      - The configuration survives a core reset, and a write takes effect at
        the first beat of the next slot.
-     - ``+test=registers``, ``+test=settings``, ``+test=resets``
-     - in testbench except ``settings``
+     - ``+test=registers``, ``+test=credits``, ``+test=resets``
+     - passes
    * - 8
      - A resync right after a core reset streams Gram SRAM contents that were
        never written.
      - minor
      - Resync sends zero entries until a Gram phase has completed. An access
        in flight at a core reset completes after it.
-     - ``+test=resync``, ``+test=registers``
-     - in testbench
+     - ``+test=resync`` (marker right after reset), ``+test=pilot_first`` (command
+       right after reset), ``+test=resets``
+     - passes
    * - 9
      - A rule of 250 um per hop would add a fifth stage on the 420-um hop from
        the west edge to the hub and use up the 5-cycle pass-through.
@@ -94,7 +96,8 @@ check has got.
        west edge of the hub and an empty buffer is bypassed, giving 4 stages.
      - ``chain_latency_cycles`` in ``+test=workload``, placed timing of that
        hop
-     - bench figure in testbench, placed timing not run
+     - 4 cycles in the bench; the hop meets at placement (run N9), not yet
+       routed
    * - 10
      - The six SRAMs put 36 mW into the hub, up to 1.6 W/mm² with its
        registers, and bumps fed at one point each gave 2.7% drop, above the
@@ -112,7 +115,7 @@ check has got.
      - The tile is sized from its placed area, and until then from the
        synthesized area x 1.2 / 0.58.
      - utilization of the trial placement of the tile
-     - first trial placement of the tile at 57.7% before repair
+     - 51.3% at placement before the clock tree (run T5)
    * - 12
      - Registers, FIFOs, hold buffers at the SRAMs and repeaters bring the top
        to about 22,000 cells, more than its 16,000.
@@ -120,7 +123,8 @@ check has got.
      - The 16,000 is the synthesized logic. The hub and row channel keep room
        for the rest, and each SRAM keeps a strip for hold buffers.
      - cell counts at first synthesis and after routing
-     - first synthesis of the top gives 40,846 cells
+     - the top synthesizes to 34,883 cells (run N9), under the 48,000 of
+       the size check
    * - S1
      - A configuration reset alone clears CHAIN_HEAD at a head, the next slot
        copies it and waits forever for upstream deltas, and no further first
@@ -128,8 +132,8 @@ check has got.
      - serious
      - CONTROL.CONFIG_VALID, cleared by ``cfg_rst_n`` and set last by
        software. While it is 0 the core keeps its last copied settings.
-     - ``+test=resets``, ``+test=registers``
-     - in testbench
+     - ``+test=registers``, ``+test=resets``
+     - passes
    * - S2
      - Nodes that restart at different slots after a shared core reset merge
        different slots for good, with every index matching and no flag set.
@@ -145,12 +149,12 @@ check has got.
      - serious
      - At a marker a phase that has merged no entry is suspended. The node
        sends its marker and Gram, drops the 288 entries and resumes.
-     - ``+test=resync``
-     - in testbench
+     - ``+test=resync`` (marker while the phase waits for entry 0)
+     - passes
    * - S4
      - With one butterfly, user 7 and the Gram phase of slot n use the
        threshold and chain head of slot n+1, copied at its first beat.
      - serious
      - Settings travel with their slot, handed on as the slot advances.
-     - ``+test=settings``
-     - planned
+     - ``+test=registers`` (thresholds), ``+test=credits`` (chain head)
+     - passes

@@ -56,7 +56,7 @@ $(NODE_LOGS):
 	mkdir -p $@
 
 # Stamps hold the hash of each stage's inputs and settings, and change only with their content
-$(NODE_STAMPS)/synth: $(NODE_RTL) $(NODE_FLOW)/synth.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
+$(NODE_STAMPS)/synth: $(NODE_RTL) $(NODE_FLOW)/synth.tcl flow/common/synth_map.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
 	@STAMP_SETTINGS="$(NODE_PERIOD) $(NODE_SRAM_LIBS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/floorplan: $(NODE_BUILD)/1_synth.v $(NODE_FLOW)/floorplan.tcl $(NODE_COMMON) $(NODE_SDC) \

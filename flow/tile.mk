@@ -43,7 +43,7 @@ $(TILE_LOGS) $(TILE_VIEWS):
 	mkdir -p $@
 
 # Stamps hold the hash of each stage's inputs and settings, and change only with their content
-$(TILE_STAMPS)/synth: $(TILE_RTL_LIST) $(TILE_RTL) flow/tile/synth.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
+$(TILE_STAMPS)/synth: $(TILE_RTL_LIST) $(TILE_RTL) flow/tile/synth.tcl flow/common/synth_map.tcl flow/common/platform.tcl flow/common/abc_delay.script FORCE
 	@STAMP_SETTINGS="$(TILE_PERIOD)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TILE_STAMPS)/floorplan: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_SCAN) $(TILE_SDC) FORCE

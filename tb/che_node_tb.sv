@@ -157,6 +157,12 @@ module che_node_tb;
   logic [63:0]  vec_gram [MAX_SLOTS * ENTRIES];
   logic [63:0]  vec_merged_head [MAX_SLOTS * ENTRIES];
   logic [63:0]  vec_gram_head [MAX_SLOTS * ENTRIES];
+  // A frame that is the same on every subcarrier leaves tap 0 at that value and every other tap at
+  // exactly 0, because each forward butterfly gets a = b. Any threshold up to the power of tap 0
+  // then gives the files' estimates, and any threshold above it gives zero estimates.
+  typedef logic [USERS-1:0][TILES-1:0] zeroed_t;
+  int tap_power [MAX_SLOTS][TILES][USERS];
+  bit free_threshold [MAX_SLOTS][USERS];
   int case_base [CASES];
   int case_slots [CASES];
   string case_names [CASES];
@@ -233,6 +239,7 @@ module che_node_tb;
       load_file(c, "merged_head", ENTRIES);
       load_file(c, "gram_head", ENTRIES);
     end
+    find_constant_frames();
     k = 0;
     for (int i = 0; i < USERS; i++)
       for (int j = i; j < USERS; j++) begin
@@ -241,6 +248,34 @@ module che_node_tb;
         k++;
       end
   endtask
+
+  function automatic void find_constant_frames();
+    logic [23:0] word;
+    bit constant;
+    int real_part;
+    int imag_part;
+    int count;
+    count = 0;
+    for (int g = 0; g < MAX_SLOTS; g++)
+      for (int u = 0; u < USERS; u++) begin
+        free_threshold[g][u] = 1'b1;
+        for (int a = 0; a < TILES; a++) begin
+          word = vec_pilots[g * BEATS + u * 64][24 * a +: 24];
+          constant = 1'b1;
+          for (int n = 1; n < 64; n++)
+            if (vec_pilots[g * BEATS + u * 64 + n][24 * a +: 24] != word)
+              constant = 1'b0;
+          real_part = int'(signed'(word[23:12]));
+          imag_part = int'(signed'(word[11:0]));
+          tap_power[g][a][u] = real_part * real_part + imag_part * imag_part;
+          if (!constant || vec_thresholds[g * USERS + u] > tap_power[g][a][u])
+            free_threshold[g][u] = 1'b0;
+        end
+        if (free_threshold[g][u])
+          count++;
+      end
+    $display("vectors: %0d users of a slot have constant frames in every antenna", count);
+  endfunction
 
   function automatic bit case_start(input int gslot);
     for (int c = 0; c < CASES; c++)
@@ -274,9 +309,9 @@ module che_node_tb;
   endfunction
 
   function automatic longint est_part(input int gslot, input int tile, input int user, input int group,
-                                      input bit imaginary);
+                                      input bit imaginary, input zeroed_t zeroed = '0);
     logic [23:0] word;
-    if (gslot < 0)
+    if (gslot < 0 || zeroed[user][tile])
       return 0;
     word = vec_estimates[((gslot * TILES + tile) * USERS + user) * GROUPS + group];
     if (imaginary)
@@ -284,9 +319,17 @@ module che_node_tb;
     return longint'(signed'(word[23:12]));
   endfunction
 
-  // Local sum of one entry for new estimates of one slot and old of another (-1: zero)
+  // Local sum of one entry for new estimates of one slot and old of another (-1: zero), with the
+  // lane map of each (-1: tile t takes antenna t) and users whose threshold removed every tap
+  function automatic int antenna(input int lanes, input int user, input int tile);
+    return (lanes < 0) ? tile : lane_table[lanes][user][tile];
+  endfunction
+
   function automatic void local_entry(input int gslot, input int old_gslot, input int entry,
-                                      output longint sum_re, output longint sum_im);
+                                      output longint sum_re, output longint sum_im,
+                                      input int new_lanes = -1, input int old_lanes = -1,
+                                      input zeroed_t new_zeroed = '0,
+                                      input zeroed_t old_zeroed = '0);
     int group;
     int i;
     int j;
@@ -297,14 +340,14 @@ module che_node_tb;
     sum_re = 0;
     sum_im = 0;
     for (int t = 0; t < TILES; t++) begin
-      nri = est_part(gslot, t, i, group, 1'b0);
-      nii = est_part(gslot, t, i, group, 1'b1);
-      nrj = est_part(gslot, t, j, group, 1'b0);
-      nij = est_part(gslot, t, j, group, 1'b1);
-      ori = est_part(old_gslot, t, i, group, 1'b0);
-      oii = est_part(old_gslot, t, i, group, 1'b1);
-      orj = est_part(old_gslot, t, j, group, 1'b0);
-      oij = est_part(old_gslot, t, j, group, 1'b1);
+      nri = est_part(gslot, antenna(new_lanes, i, t), i, group, 1'b0, new_zeroed);
+      nii = est_part(gslot, antenna(new_lanes, i, t), i, group, 1'b1, new_zeroed);
+      nrj = est_part(gslot, antenna(new_lanes, j, t), j, group, 1'b0, new_zeroed);
+      nij = est_part(gslot, antenna(new_lanes, j, t), j, group, 1'b1, new_zeroed);
+      ori = est_part(old_gslot, antenna(old_lanes, i, t), i, group, 1'b0, old_zeroed);
+      oii = est_part(old_gslot, antenna(old_lanes, i, t), i, group, 1'b1, old_zeroed);
+      orj = est_part(old_gslot, antenna(old_lanes, j, t), j, group, 1'b0, old_zeroed);
+      oij = est_part(old_gslot, antenna(old_lanes, j, t), j, group, 1'b1, old_zeroed);
       sum_re += (nri * nrj + nii * nij) - (ori * orj + oii * oij);
       sum_im += (nii * nrj - nri * nij) - (oii * orj - ori * oij);
     end
@@ -399,6 +442,8 @@ module che_node_tb;
   int phases_done;
   int phases_total;
   int last_complete_gslot;
+  zeroed_t last_complete_zeroed;
+  int last_complete_lanes;
   bit resync_waiting;
   bit expect_resync_pending;
   bit expect_pilot_error;
@@ -426,6 +471,7 @@ module che_node_tb;
   logic [23:0] model_threshold [USERS];
   bit model_measure_slot;
   bit model_measure_latency;
+  int model_lanes;
 
   // Pilot queue
   typedef struct {
@@ -435,11 +481,23 @@ module che_node_tb;
     bit junk;
     bit measure_slot;
     bit measure_latency;
+    int lanes;
   } beat_t;
   beat_t pilot_queue [$];
   bit presenting;
   beat_t presented;
   int pilot_gap_percent;
+
+  // Antenna lanes are moved across the tiles, so that each tile sees the data of other antennas.
+  // A tile's estimates depend only on its own frames, so the bench sums the files' estimates of
+  // the antenna that each tile took. A map that is the same for every user keeps the files' sums.
+  localparam int LANE_MAPS = 32;
+  int lane_table [LANE_MAPS][USERS][TILES];
+  bit lane_uniform [LANE_MAPS];
+  int lane_maps;
+  int lane_next;
+  int lane_rotation;
+  int lane_stride;
 
   // Reset tracking on clk
   bit core_reset;
@@ -502,6 +560,7 @@ module che_node_tb;
     clear_gram();
     phases_done = 0;
     last_complete_gslot = -1;
+    last_complete_zeroed = '0;
     resync_waiting = 1'b0;
     expect_resync_pending = 1'b0;
     expect_pilot_error = 1'b0;
@@ -524,6 +583,7 @@ module che_node_tb;
   // Build the expected stream of one completed slot
   function automatic void complete_slot();
     Phase phase;
+    zeroed_t zeroed;
     phase = new();
     phase.gslot = model_gslot;
     phase.old_gslot = last_complete_gslot;
@@ -532,21 +592,34 @@ module che_node_tb;
     phase.measure_slot = model_measure_slot;
     phase.measure_latency = model_measure_latency;
     phase.canonical = case_start(model_gslot) ? (last_complete_gslot == -1) : (last_complete_gslot == model_gslot - 1);
+
+    // Other thresholds only where every antenna's frame is constant
+    zeroed = '0;
     for (int u = 0; u < USERS; u++)
-      if (model_threshold[u] != vec_thresholds[model_gslot * USERS + u])
-        fail($sformatf("bench: slot from vector slot %0d ran with user %0d threshold %06h, vectors need %06h",
-                       model_gslot, u, model_threshold[u], vec_thresholds[model_gslot * USERS + u]));
+      if (model_threshold[u] != vec_thresholds[model_gslot * USERS + u]) begin
+        if (!free_threshold[model_gslot][u])
+          fail($sformatf("bench: slot from vector slot %0d ran with user %0d threshold %06h, vectors need %06h",
+                         model_gslot, u, model_threshold[u], vec_thresholds[model_gslot * USERS + u]));
+        for (int a = 0; a < TILES; a++)
+          zeroed[u][a] = model_threshold[u] > tap_power[model_gslot][a][u];
+      end
+    if (zeroed != '0 || last_complete_zeroed != '0 || !lane_uniform[model_lanes] ||
+        (last_complete_gslot >= 0 && !lane_uniform[last_complete_lanes]))
+      phase.canonical = 1'b0;
     for (int e = 0; e < ENTRIES; e++)
-      local_entry(model_gslot, last_complete_gslot, e, phase.local_re[e], phase.local_im[e]);
+      local_entry(model_gslot, last_complete_gslot, e, phase.local_re[e], phase.local_im[e], model_lanes,
+                  last_complete_lanes, zeroed, last_complete_zeroed);
     if (resync_waiting && phase.head) begin
       phase.resync_before = 1'b1;
       resync_waiting = 1'b0;
     end
     last_complete_gslot = model_gslot;
+    last_complete_zeroed = zeroed;
+    last_complete_lanes = model_lanes;
     phases.push_back(phase);
     phases_total++;
-    $display("slot %0d done at cycle %0d (vector slot %0d, %s, old estimates from %0d)",
-             phases_total, cycle, model_gslot, phase.head ? "head" : "non-head", phase.old_gslot);
+    $display("slot %0d done at cycle %0d (vector slot %0d, %s, old estimates from %0d, %0d estimates of users zeroed)",
+             phases_total, cycle, model_gslot, phase.head ? "head" : "non-head", phase.old_gslot, $countones(zeroed));
   endfunction
 
   // One accepted beat, by the sequencer rules of the interface specification
@@ -581,6 +654,7 @@ module che_node_tb;
       model_first_beat = cycle;
       model_measure_slot = beat.measure_slot;
       model_measure_latency = beat.measure_latency;
+      model_lanes = beat.lanes;
     end else if (model_waiting) begin
       slots_dropped_beats++;
     end else if (model_count == 0) begin
@@ -588,7 +662,7 @@ module che_node_tb;
       model_waiting = 1'b1;
       slots_dropped_beats++;
     end else begin
-      if (beat.gslot != model_gslot || beat.beat != model_count)
+      if (beat.gslot != model_gslot || beat.beat != model_count || beat.lanes != model_lanes)
         fail("bench: a slot mixes beats of two vector slots");
       model_count++;
       if (model_count == BEATS) begin
@@ -783,6 +857,27 @@ module che_node_tb;
     return 1'b0;
   endfunction
 
+  function automatic logic [383:0] move_lanes(input logic [383:0] value, input int map, input int user);
+    logic [383:0] moved;
+    for (int t = 0; t < TILES; t++)
+      moved[24 * t +: 24] = value[24 * lane_table[map][user][t] +: 24];
+    return moved;
+  endfunction
+
+  // Tile t takes antenna (t + rotation) % 16 in every user
+  function automatic int rotation_map(input int rotation);
+    if (lane_maps == LANE_MAPS) begin
+      fail("bench: out of lane maps");
+      return 0;
+    end
+    for (int u = 0; u < USERS; u++)
+      for (int t = 0; t < TILES; t++)
+        lane_table[lane_maps][u][t] = (t + rotation) % TILES;
+    lane_uniform[lane_maps] = 1'b1;
+    lane_maps++;
+    return lane_maps - 1;
+  endfunction
+
   // Random filler for ports whose logic is in reset
   function automatic logic [383:0] random_pilots();
     logic [383:0] value;
@@ -877,7 +972,8 @@ module che_node_tb;
         presented = pilot_queue[0];
         pilot_valid <= 1'b1;
         pilot_first <= presented.first;
-        pilot_data <= vec_pilots[presented.gslot * BEATS + presented.beat];
+        pilot_data <= move_lanes(vec_pilots[presented.gslot * BEATS + presented.beat], presented.lanes,
+                                 presented.beat / 64);
       end else
         pilot_valid <= 1'b0;
     end else
@@ -1131,25 +1227,87 @@ module che_node_tb;
     reg_read_expect(ADDR_SLOT_COUNT, 32'(phases_done), {"SLOT_COUNT ", where});
   endtask
 
-  // Settings for one vector slot, with CONFIG_VALID written last
-  task automatic write_settings(input int gslot, input bit head);
+  // Settings for one slot, with CONFIG_VALID written last
+  task automatic write_thresholds(input logic [23:0] values [USERS], input bit head);
     bit change;
     change = !mirror_valid || mirror_head != head;
     for (int u = 0; u < USERS; u++)
-      if (mirror_threshold[u] != vec_thresholds[gslot * USERS + u])
+      if (mirror_threshold[u] != values[u])
         change = 1'b1;
     if (!change)
       return;
     for (int u = 0; u < USERS; u++)
-      if (mirror_threshold[u] != vec_thresholds[gslot * USERS + u])
-        reg_write_check(ADDR_THRESHOLD + 16'(4 * u), {8'h00, vec_thresholds[gslot * USERS + u]});
+      if (mirror_threshold[u] != values[u])
+        reg_write_check(ADDR_THRESHOLD + 16'(4 * u), {8'h00, values[u]});
     reg_write_check(ADDR_CONTROL, {30'd0, head, 1'b1});
+  endtask
+
+  task automatic write_settings(input int gslot, input bit head);
+    logic [23:0] values [USERS];
+    for (int u = 0; u < USERS; u++)
+      values[u] = vec_thresholds[gslot * USERS + u];
+    write_thresholds(values, head);
+  endtask
+
+  // Thresholds at the tap powers of a slot of constant frames, with a lane map for the next slot
+  // pushed that gives every tile of a user an antenna of the same power. Odd users get that power
+  // (tap kept) and even users the power plus 1 (tap zeroed), so every tile compares at the edge.
+  task automatic write_edge_settings(input int gslot, input bit head);
+    logic [23:0] values [USERS];
+    int same [TILES];
+    int count;
+    int best;
+    int power;
+    if (lane_maps == LANE_MAPS) begin
+      fail("bench: out of lane maps");
+      return;
+    end
+    for (int u = 0; u < USERS; u++) begin
+      if (!free_threshold[gslot][u]) begin
+        fail($sformatf("bench: user %0d of vector slot %0d has no constant frames", u, gslot));
+        return;
+      end
+
+      // Pick the power that the most antennas share
+      best = 0;
+      power = 0;
+      for (int a = 0; a < TILES; a++) begin
+        count = 0;
+        for (int b = 0; b < TILES; b++)
+          if (tap_power[gslot][b][u] == tap_power[gslot][a][u])
+            count++;
+        if (tap_power[gslot][a][u] > 0 && count > best) begin
+          best = count;
+          power = tap_power[gslot][a][u];
+        end
+      end
+
+      // Deal those antennas out to the tiles
+      count = 0;
+      for (int a = 0; a < TILES; a++)
+        if (tap_power[gslot][a][u] == power) begin
+          same[count] = a;
+          count++;
+        end
+      for (int t = 0; t < TILES; t++)
+        lane_table[lane_maps][u][t] = same[(t + lane_rotation) % count];
+      values[u] = 24'(power + 1 - u % 2);
+    end
+    lane_uniform[lane_maps] = 1'b0;
+    lane_next = lane_maps;
+    lane_maps++;
+    $display("thresholds at tap powers: %06h %06h %06h %06h %06h %06h %06h %06h", values[0], values[1], values[2],
+             values[3], values[4], values[5], values[6], values[7]);
+    write_thresholds(values, head);
   endtask
 
   // Queue the beats of one vector slot
   task automatic push_slot(input int gslot, input int from_beat = 0, input int to_beat = BEATS - 1,
                            input bit marked = 1'b1, input bit measure_slot = 1'b0, input bit measure_latency = 1'b0);
     beat_t beat;
+    int map;
+    map = (lane_next >= 0) ? lane_next : rotation_map(lane_rotation);
+    lane_next = -1;
     for (int b = from_beat; b <= to_beat; b++) begin
       beat.gslot = gslot;
       beat.beat = b;
@@ -1157,8 +1315,11 @@ module che_node_tb;
       beat.junk = 1'b0;
       beat.measure_slot = measure_slot;
       beat.measure_latency = measure_latency;
+      beat.lanes = map;
       pilot_queue.push_back(beat);
     end
+    if (to_beat == BEATS - 1)
+      lane_rotation = (lane_rotation + lane_stride) % TILES;
   endtask
 
   // Queue an upstream block
@@ -1353,7 +1514,16 @@ module che_node_tb;
     presented.junk = 1'b0;
     presented.measure_slot = 1'b0;
     presented.measure_latency = 1'b0;
+    presented.lanes = 0;
+    lane_maps = 0;
+    lane_next = -1;
+    model_lanes = 0;
+    last_complete_lanes = 0;
     pilot_gap_percent = 0;
+    lane_rotation = 1;
+    void'($value$plusargs("seed=%d", lane_rotation));
+    lane_rotation = (3 * lane_rotation) % TILES;
+    lane_stride = 5;
     credit_driven_last = 1'b0;
     rx_withhold = 1'b0;
     rx_delay_max = 0;
@@ -1380,7 +1550,7 @@ module che_node_tb;
 
   // Register map, unmapped addresses and masked bits
   task automatic test_register_map();
-    $display("register map");
+    $display("register map (cycle %0d)", cycle);
     reg_read_expect(ADDR_ID, ID_VALUE, "ID");
     reg_read_expect(ADDR_COMMAND, 32'h0, "COMMAND");
     reg_read_expect(ADDR_CONTROL, {30'd0, mirror_head, mirror_valid}, "CONTROL");
@@ -1404,7 +1574,7 @@ module che_node_tb;
   // Masked bits of the writable registers, restored afterwards
   task automatic test_register_bits();
     logic [23:0] saved;
-    $display("register bits");
+    $display("register bits (cycle %0d)", cycle);
     saved = mirror_threshold[3];
     reg_write_check(ADDR_THRESHOLD + 16'd12, 32'hFFFF_FFFF);
     reg_read_expect(ADDR_THRESHOLD + 16'd12, 32'h00FF_FFFF, "THRESHOLD[3] upper bits");
@@ -1459,8 +1629,9 @@ module che_node_tb;
 
   // Resync at a non-head node, then at a head
   task automatic test_resync();
+    int last;
     reset_both();
-    $display("resync: non-head, marker right after reset");
+    $display("resync: non-head, marker right after reset (cycle %0d)", cycle);
     write_settings(0, 1'b0);
     push_marker();
     reg_write_check(ADDR_COMMAND, 32'h1);
@@ -1468,19 +1639,21 @@ module che_node_tb;
     wait_resyncs(1, "the resync after reset");
     push_slot(0);
     wait_accepted(BEATS - 100, "slot 0");
-    $display("resync: non-head, marker during the transforms");
+    $display("resync: non-head, marker during the transforms (cycle %0d)", cycle);
     push_marker();
     push_upstream(0);
     wait_accepted(BEATS - 1, "slot 0");
-    write_settings(1, 1'b0);
-    push_slot(1);
+    // The next slot has constant frames, with thresholds at their tap powers
+    last = case_base[SATURATE] + 2;
+    write_edge_settings(last, 1'b0);
+    push_slot(last);
     wait_phases(1, "slot 0");
-    wait_accepted(0, "slot 1");
+    wait_accepted(0, "the constant slot");
     wait_cycles(1200);
-    $display("resync: non-head, marker while the phase waits for entry 0");
+    $display("resync: non-head, marker while the phase waits for entry 0 (cycle %0d)", cycle);
     push_marker();
-    push_upstream(1);
-    wait_phases(2, "slot 1");
+    push_upstream(last);
+    wait_phases(2, "the constant slot");
     wait_quiet("the non-head resyncs");
     check_status("after the non-head resyncs");
     if (resync_blocks_checked != 3)
@@ -1491,16 +1664,16 @@ module che_node_tb;
   task automatic test_pilot_first();
     reset_both();
     pilot_gap_percent = 10;
-    write_settings(0, 1'b1);
-    $display("pilot_first: resync command at a head right after reset");
+    // The abandoned slot 0 runs on slot 1's settings, so no write waits between them
+    write_settings(1, 1'b1);
+    $display("pilot_first: resync command at a head right after reset (cycle %0d)", cycle);
     reg_write_check(ADDR_COMMAND, 32'h1);
     reg_read_expect(ADDR_STATUS, 32'h100, "STATUS with a resync pending");
     reg_write_check(ADDR_COMMAND, 32'h1);
 
-    $display("pilot_first: marker at beat 70");
+    $display("pilot_first: marker at beat 70 (cycle %0d)", cycle);
     push_slot(0, 0, 69);
     wait_accepted(40, "slot 0 head");
-    write_settings(1, 1'b1);
     push_slot(1);
     wait_accepted(BEATS - 1, "beat 0 of slot 1");
     push_junk(40);
@@ -1513,21 +1686,20 @@ module che_node_tb;
     reg_write_check(ADDR_STATUS, 32'h7);
     check_status("after clearing");
 
-    $display("pilot_first: missing marker");
+    $display("pilot_first: missing marker (cycle %0d)", cycle);
     push_slot(0, 0, 0, 1'b0);
     wait_accepted(0, "an unmarked beat");
     wait_cycles(20);
     check_status("after a missing marker");
 
-    $display("pilot_first: core reset in mid-slot, the source goes on");
-    write_settings(3, 1'b1);
-    push_slot(3);
-    wait_accepted(BEATS - 100, "slot 3");
+    $display("pilot_first: core reset in mid-slot, the source goes on (cycle %0d)", cycle);
+    // Slot 1 again, on the next lanes and with the settings that survive the reset
+    push_slot(1);
+    wait_accepted(BEATS - 100, "slot 1");
     core_reset_pulse(RESET_CYCLES);
-    wait_accepted(0, "the rest of slot 3");
-    write_settings(0, 1'b1);
-    push_slot(0);
-    wait_phases(1, "slot 0 after the reset");
+    wait_accepted(0, "the rest of slot 1");
+    push_slot(1);
+    wait_phases(1, "slot 1 after the reset");
     wait_quiet("a reset in mid-slot");
     check_status("after a reset in mid-slot");
   endtask
@@ -1561,25 +1733,34 @@ module che_node_tb;
   endtask
 
   // Register map, settings that travel with their slot, CONFIG_VALID
+  // Flat channels with thresholds at the tap power in every tile. Users alternate between keeping
+  // tap 0 (power 20000) and losing it, and the second slot flips every user, so a threshold taken
+  // from the wrong slot changes that user's estimates.
   task automatic test_registers();
+    logic [23:0] first [USERS];
+    logic [23:0] second [USERS];
+    int flat_base;
+    first = '{24'd20000, 24'd20001, 24'd19999, 24'hFFFFFF, 24'd16384, 24'd24576, 24'd4000, 24'd28000};
+    second = '{24'd20001, 24'd20000, 24'd36383, 24'd12288, 24'd20100, 24'd19000, 24'hFFFFFF, 24'd8192};
+    flat_base = case_base[FLAT];
     reset_both();
     reg_read_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
-    write_settings(1, 1'b1);
-    push_slot(1);
+    write_thresholds(first, 1'b1);
+    push_slot(flat_base);
     wait_accepted(BEATS - 1, "beat 0");
     test_register_map();
     test_register_bits();
 
-    $display("registers: configuration reset alone at a head keeps the copied settings");
-    wait_accepted(BEATS - 50, "slot 1");
+    $display("registers: configuration reset alone at a head keeps the copied settings (cycle %0d)", cycle);
+    wait_accepted(BEATS - 50, "the first flat slot");
     cfg_reset_pulse(CFG_RESET_CYCLES);
     reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL after cfg_rst_n");
     reg_read_expect(ADDR_THRESHOLD, 32'h0, "THRESHOLD[0] after cfg_rst_n");
     // Same pilots again with the kept settings: every delta is zero
-    push_slot(1);
+    push_slot(flat_base);
     wait_accepted(BEATS - 1, "the repeated slot's beat 0");
-    write_settings(2, 1'b1);
-    push_slot(2);
+    write_thresholds(second, 1'b1);
+    push_slot(flat_base + 1);
     wait_phases(3, "the slot after restoring the settings");
     wait_quiet("the configuration reset");
     check_status("after the configuration reset");
@@ -1587,12 +1768,12 @@ module che_node_tb;
     check_status("after writing STATUS");
   endtask
 
-  // One register transfer with a reset starting at a chosen point in it
-  task automatic transfer_with_core_reset(input int delay, input int user, input logic [31:0] value);
+  // One register write or read with a reset starting at a chosen point in it
+  task automatic transfer_with_core_reset(input int delay, input bit write, input int user, input logic [31:0] value);
     logic [31:0] rdata;
     bit done;
     fork
-      reg_access(1'b1, ADDR_THRESHOLD + 16'(4 * user), value, rdata, done);
+      reg_access(write, ADDR_THRESHOLD + 16'(4 * user), value, rdata, done);
       begin
         wait (reg_req === 1'b1);
         repeat (delay) @(posedge clk);
@@ -1600,7 +1781,10 @@ module che_node_tb;
       end
     join
     if (!done)
-      fail($sformatf("write with a core reset after %0d cycles did not complete", delay));
+      fail($sformatf("%s with a core reset after %0d cycles did not complete", write ? "write" : "read", delay));
+    else if (!write && rdata !== value)
+      fail($sformatf("read of THRESHOLD[%0d] with a core reset after %0d cycles gave %08h, expected %08h",
+                     user, delay, rdata, value));
   endtask
 
   task automatic transfer_with_cfg_reset(input int delay, input int user);
@@ -1623,10 +1807,10 @@ module che_node_tb;
     longint start;
     int length;
     int count;
-    logic [31:0] values [USERS];
+    logic [31:0] value;
 
     // From the random start state, both resets at their minimum length
-    $display("resets: both at minimum length from a random state");
+    $display("resets: both at minimum length from a random state (cycle %0d)", cycle);
     fork
       core_reset_pulse(RESET_CYCLES);
       cfg_reset_pulse(CFG_RESET_CYCLES);
@@ -1636,7 +1820,7 @@ module che_node_tb;
     check_status("after the first reset");
 
     // Configuration reset alone during a slot: the slot runs on with its copied settings
-    $display("resets: configuration reset alone during a slot");
+    $display("resets: configuration reset alone during a slot (cycle %0d)", cycle);
     write_settings(0, 1'b0);
     push_slot(0);
     push_upstream(0);
@@ -1646,7 +1830,7 @@ module che_node_tb;
     write_settings(1, 1'b0);
 
     // Core reset alone while the slot streams out, then a common restart at beat 0
-    $display("resets: core reset alone in the Gram phase");
+    $display("resets: core reset alone in the Gram phase (cycle %0d)", cycle);
     start = cycle;
     while (!(block_active && block_position > 100)) begin
       @(posedge clk);
@@ -1670,7 +1854,7 @@ module che_node_tb;
     join
 
     // Both together while slot 1's transforms run
-    $display("resets: both together during a slot");
+    $display("resets: both together during a slot (cycle %0d)", cycle);
     wait_accepted(BEATS - 300, "slot 1");
     pilot_queue.delete();
     fork
@@ -1681,35 +1865,64 @@ module che_node_tb;
     wait_quiet("both resets in traffic");
     check_status("after both resets in traffic");
 
-    $display("resets: with CONFIG_VALID = 0 after both, every beat waits");
+    $display("resets: with CONFIG_VALID = 0 after both, every beat waits (cycle %0d)", cycle);
     push_slot(2, 0, 63);
     wait_cycles(300);
     if (pilot_queue.size() != 64)
       fail("a beat was accepted before CONFIG_VALID was set");
-    write_settings(2, 1'b0);
+    // Slot 2 never completes, so its thresholds stay at their reset value
+    reg_write_check(ADDR_CONTROL, 32'h1);
     wait_accepted(0, "beats after CONFIG_VALID");
 
     // Length of an undisturbed transfer
     start = cycle;
     reg_read_expect(ADDR_ID, ID_VALUE, "ID");
     length = int'(cycle - start) + 12;
-    // Every cycle while the request crosses and the core answers, then every sixth
+    // Every cycle while the request crosses and the core answers, then every third. Writes and
+    // reads alternate, and each read checks the write before it.
     $display("resets: a register transfer takes up to %0d clk cycles; core reset through it", length);
     count = 0;
-    for (int d = 0; d < length; d += (d < 24) ? 1 : 6) begin
-      values[count % USERS] = {8'h00, 24'($urandom())};
-      transfer_with_core_reset(d, count % USERS, values[count % USERS]);
+    for (int d = 0; d < length; d += (d < 24) ? 1 : 3) begin
+      if (count % 2 == 0) begin
+        value = {8'h00, 24'($urandom())};
+        transfer_with_core_reset(d, 1'b1, (count / 2) % USERS, value);
+      end else
+        transfer_with_core_reset(d, 1'b0, (count / 2) % USERS, value);
       count++;
-      if (count % USERS == 0 || d + ((d < 24) ? 1 : 6) >= length)
-        for (int u = 0; u < ((count % USERS == 0) ? USERS : count % USERS); u++)
-          reg_read_expect(ADDR_THRESHOLD + 16'(4 * u), values[u], $sformatf("THRESHOLD[%0d] after core resets to %0d", u, d));
     end
-    $display("resets: configuration reset at each cfg_clk cycle of a transfer");
+    if (count % 2 == 1)
+      reg_read_expect(ADDR_THRESHOLD + 16'(4 * ((count / 2) % USERS)), value, "THRESHOLD after the last core reset");
+    $display("resets: configuration reset at each cfg_clk cycle of a transfer (cycle %0d)", cycle);
     for (int d = 0; d < 9; d++)
       transfer_with_cfg_reset(d, d % USERS);
     reg_write_check(ADDR_CONTROL, 32'h1);
     check_status("after the transfer resets");
     reg_read_expect(ADDR_ID, ID_VALUE, "ID at the end");
+
+    // Scan mode bypasses both synchronizers, so each reset acts from its pin
+    $display("resets: both in scan mode (cycle %0d)", cycle);
+    reg_write_check(ADDR_THRESHOLD + 16'd20, 32'h00FF_FFFF);
+    reg_write_check(ADDR_CONTROL, 32'h3);
+    push_slot(2, 0, 0);
+    wait_accepted(0, "a misplaced marker");
+    wait_cycles(8);
+    check_status("before the resets in scan mode");
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    fork
+      core_reset_pulse(RESET_CYCLES);
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+    join
+    // Leave scan mode once both synchronizers hold the released reset
+    repeat (3) @(posedge cfg_clk);
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    scan_mode = 1'b0;
+    reg_read_expect(ADDR_CONTROL, 32'h0, "CONTROL after the resets in scan mode");
+    reg_read_expect(ADDR_THRESHOLD + 16'd20, 32'h0, "THRESHOLD[5] after the resets in scan mode");
+    check_status("after the resets in scan mode");
   endtask
 
   // Back-to-back slots with credits withheld during the estimate hold, index errors, excess credit
@@ -1732,7 +1945,7 @@ module che_node_tb;
     up_blocks.push_back(block);
     expect_index_error = 1'b1;
     wait_accepted(BEATS - 1, "beat 0");
-    $display("credits: slot 1 runs as the chain head, set during slot 0");
+    $display("credits: slot 1 runs as the chain head, set during slot 0 (cycle %0d)", cycle);
     write_settings(1, 1'b1);
     push_slot(1);
 
@@ -1754,7 +1967,7 @@ module che_node_tb;
     wait_quiet("back-pressure and index errors");
     check_status("after back-pressure and index errors");
 
-    $display("credits: excess credit, then W1C of each flag");
+    $display("credits: excess credit, then W1C of each flag (cycle %0d)", cycle);
     rx_excess_request = 1'b1;
     wait_cycles(100);
     if (rx_excess_request)
@@ -1786,7 +1999,8 @@ module che_node_tb;
       test_name = "workload";
     load_vectors();
     check_vectors();
-    $display("test %s, seed %0d, cfg_clk phase %0.3f ns", test_name, seed, cfg_phase_ns);
+    $display("test %s, seed %0d, cfg_clk phase %0.3f ns, lanes rotated by %0d and then %0d more each slot",
+             test_name, seed, cfg_phase_ns, lane_rotation, lane_stride);
     wait_cycles(3);
     case (test_name)
       "workload": test_workload();

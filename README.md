@@ -33,7 +33,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the installed `signoff` command (lock, design, bench, coverage and mutants of the tile, and lock, design, bench and mutants of the node), takes the tile through placement and its timing views, takes the node through its floorplan and power grid, runs `signoff run --early` at both levels and holds both databases to the floorplan and scan targets with `scripts/check_floorplan.py`. It takes about 20 minutes on 15 cores.
+It runs the installed `signoff` command (lock, design, bench, coverage and mutants of the tile, and lock, design, bench and mutants of the node), takes the tile through placement and its timing views, takes the node through its floorplan and power grid, runs `signoff run --early` at both levels and holds both databases to the floorplan and scan targets with `scripts/check_floorplan.py`. It took 13.6 minutes on 15 cores from an empty build folder.
 
 Other targets: `make vectors` regenerates the test vectors from the reference model, `make tile-place` and `make node-place` run the flow to placement, and `make tile-views` writes the tile's LEF and Liberty for the node. Every stage writes a checkpoint database under `build/` and reruns only when the content of its inputs changes.
 
@@ -60,5 +60,5 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 - Clock trees, routing, GDS, the hand-off views and every layout, timing and deck check of `signoff` are not run yet, and neither are gate-level simulation, equivalence, the scan shift simulation and the Vt and leakage figures.
 - The tile has 48,883 synthesized cells against the planned 28,000, and the top 34,883 against 16,000. Both stay under the specification's cell limits. The outline was derived again from the real tile area (run T5).
-- Node mutants: 24 of 30 caught in the first draw against a bar of 26 (see `signoff/pending`).
-- A two-node test of a core reset across a slot boundary (second review, case 2) is not built. The rule is stated in the interface specification.
+- Node mutants are at their bar: 26 of 30 caught over all modules and 19 of 20 in control logic. Four survivors can change no output in a zero-delay simulation (an unused compressor row, a clock-gate clock pin, two SRAM enables while idle).
+- A two-node test of a core reset across a slot boundary is not built. The rule is stated in the interface specification, and the item stands in `signoff/pending` as `two_node_reset`.
