@@ -12,15 +12,16 @@ The RTL, the reference model, the testbenches and the flow through placement exi
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,142 | node bench workload |
-| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload |
-| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 4 | node bench workload |
-| tile cells (synthesized) | about 28,000 (limit 56,000) | 48,883 | run T5 |
-| top cells (synthesized) | about 16,000 (limit 32,000) | 34,883 | run N9 |
-| tile setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +42.0 ps | run T5 |
-| node setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +0.7 ps | run N9 |
-| outline | L, about 2.2:1 | 909.8 x 414.7 um, 2.19:1 | runs T5, N9 |
-| tile utilization | 58% | 51.3% placed, before clock tree | run T5 |
+| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,142 | node bench workload, fe90ed2 |
+| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, fe90ed2 |
+| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 4 | node bench workload, fe90ed2 |
+| tile cells (synthesized) | about 28,000 (limit 56,000) | 48,883 | run T5, b209ff2 |
+| top cells (synthesized) | about 16,000 (limit 32,000) | 34,883 | run N9, 8de6c90 |
+| tile setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +42.0 ps | run T5, b209ff2 |
+| node setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +0.7 ps | run N9, 8de6c90 |
+| outline | L, about 2.2:1 | 909.8 x 414.7 um, 2.19:1 | runs T5, N9, 8de6c90 |
+| tile utilization | 58% | 51.3% placed, before clock tree | run T5, b209ff2 |
+| node mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants, fe90ed2 |
 | hold, routing, DRC, LVS, IR drop, Vt mix, leakage | requirements | not run yet | |
 
 The slot figure runs from the later of a slot's first accepted beat and the previous slot's last merged delta to the slot's last merged delta. In back-to-back traffic the pilot source runs ahead of the engine, and the workload run also prints the time from the first accepted beat, which includes that queueing (`bench_slot_beat0_cycles`, 4,941). The specification, section Cycle budget, explains the difference.
