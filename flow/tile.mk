@@ -24,6 +24,7 @@ TILE_PLACE_DENSITY := 0.62
 TILE_TOP_LAYER := M5
 TILE_CORNERS := ss tt ff
 TILE_VIEW_SOURCE := 3_place.odb
+TILE_HOLD_MARGIN := 10
 
 TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) SDC_FILES="$(TILE_SDC)" TOP_LAYER=$(TILE_TOP_LAYER)
@@ -31,12 +32,13 @@ TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFO
 # Run one openroad stage script with its log
 tile_openroad = $(TILE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit flow/tile/$(2).tcl 2>&1 | tee $(TILE_LOGS)/$(3).log
 
-.PHONY: tile-synth tile-floorplan tile-ci tile-place tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-ci tile-place tile-cts tile-views tile-clean
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-ci: $(TILE_BUILD)/3_global_place.odb
 tile-place: $(TILE_BUILD)/3_place.odb
+tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 
 $(TILE_LOGS) $(TILE_VIEWS):
@@ -55,6 +57,9 @@ $(TILE_STAMPS)/global_place: $(TILE_BUILD)/2_floorplan.odb flow/tile/global_plac
 $(TILE_STAMPS)/place: $(TILE_BUILD)/3_global_place.odb flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
 	@STAMP_SETTINGS="$(TILE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
+$(TILE_STAMPS)/cts: $(TILE_BUILD)/3_place.odb flow/tile/cts.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_TOP_LAYER) $(TILE_HOLD_MARGIN)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
 $(TILE_STAMPS)/views: $(TILE_BUILD)/$(TILE_VIEW_SOURCE) flow/tile/views.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
 	@STAMP_SETTINGS="$(TILE_VIEW_SOURCE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
@@ -71,6 +76,9 @@ $(TILE_BUILD)/3_global_place.odb: $(TILE_STAMPS)/global_place | $(TILE_LOGS)
 
 $(TILE_BUILD)/3_place.odb: $(TILE_STAMPS)/place | $(TILE_LOGS)
 	$(call tile_openroad,,place,3_place)
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_STAMPS)/cts | $(TILE_LOGS)
+	$(call tile_openroad,HOLD_MARGIN=$(TILE_HOLD_MARGIN),cts,4_cts)
 
 # Views, one corner a session so each Liberty keeps its own clock-to-output
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_STAMPS)/views | $(TILE_LOGS) $(TILE_VIEWS)

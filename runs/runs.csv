@@ -16,3 +16,4 @@ N6,2026-12-22,che_node,20:36,placement,-93.6,-6049.9,,,,,35147,request synchroni
 N7,2026-12-22,che_node,22:40,placement,-171.9,-3745.6,,,,,34750,registered address decode and read data; access registers drifted north
 N8,2026-12-22,che_node,22:40,placement,-16.9,-22.3,,,,,34750,access registers fixed in the hub; chain_in_credit and chain_out_delta[10] left
 N9,2026-12-22,che_node,23:00,placement,0.7,0,,,,,34883,credit pulse decided a cycle ahead in the hub; chain-out registers fixed at the east edge
+T6,2026-12-22,che_tile,20:36,clock tree,6.9,0,5.0,,,6950,51263,LVT tree; 3615 hold buffers at ss and ff; 55.1% placed

@@ -69,3 +69,25 @@ database gave +75.4 ps, so the placement noise is about 30 ps.
 
 Not run: clock tree, hold repair in both modes, routing. The utilization of 51.3% is
 before the clock tree and repair, against the 58% target.
+
+T6: clock tree and hold
+-----------------------
+
+The clock tree stage builds the tree from LVT buffers with the clock wires
+estimated on M5, reads the constraints again so that the port budgets follow the
+real clock arrival, and repairs setup, then hold at the slow and the fast corner
+together. The tool's dummy loads are left out, because it looked for them among
+masters that the database lacks (CTS-0118).
+
+::
+
+   [INFO RSZ-0046] Found 2552 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3615 hold buffers.
+   4_cts: setup WNS 6.9 ps, TNS 0.0 ps
+   4_cts: hold WNS 5.0 ps over both corners
+   utilization: 51263 cells, 6950.4 um2 of cells, 63.0 um2 of taps, core 12618.1 um2, 55.1%
+
+Hold repair took the utilization from 51.3% to 55.1%, which is still under the 58%
+target. Most hold buffers sit on the scan paths (SI pins) and on the short paths
+into the update engine's operand registers. Not run yet: the shift mode's hold,
+routing and extraction.

@@ -8,7 +8,7 @@ The picture shows the placed node from run N9: the sixteen tiles (grey) in the L
 
 ## Status
 
-The RTL, the reference model, the testbenches and the flow through placement exist for both levels at full size. Neither level has a clock tree, routing or GDS yet, so nothing is signed off. The design is not at RTL freeze.
+The RTL, the reference model, the testbenches and the flow through placement exist for both levels at full size, and the tile also has its clock tree. Neither level is routed or has a GDS yet, so nothing is signed off. The design is not at RTL freeze.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -20,7 +20,8 @@ The RTL, the reference model, the testbenches and the flow through placement exi
 | tile setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +42.0 ps | run T5, b209ff2 |
 | node setup WNS at placement, SS, 5% OCV | within about 41 ps of 813.8 ps | +0.7 ps | run N9, 8de6c90 |
 | outline | L, about 2.2:1 | 909.8 x 414.7 um, 2.19:1 | runs T5, N9, 8de6c90 |
-| tile utilization | 58% | 51.3% placed, before clock tree | run T5, b209ff2 |
+| tile utilization | 58% | 51.3% placed, 55.1% after clock tree and hold repair | runs T5, T6 |
+| tile after clock tree, SS and FF, estimated wires | setup and hold met | setup +6.9 ps, hold +5.0 ps | run T6 |
 | node mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants, fe90ed2 |
 | hold, routing, DRC, LVS, IR drop, Vt mix, leakage | requirements | not run yet | |
 
@@ -36,7 +37,7 @@ make ci
 
 It runs the installed `signoff` command (lock, design, bench, coverage and mutants of the tile, and lock, design, bench and mutants of the node), takes the tile through placement and its timing views, takes the node through its floorplan and power grid, runs `signoff run --early` at both levels and holds both databases to the floorplan and scan targets with `scripts/check_floorplan.py`. It took 13.6 minutes on 15 cores from an empty build folder.
 
-Other targets: `make vectors` regenerates the test vectors from the reference model, `make tile-place` and `make node-place` run the flow to placement, and `make tile-views` writes the tile's LEF and Liberty for the node. Every stage writes a checkpoint database under `build/` and reruns only when the content of its inputs changes.
+Other targets: `make vectors` regenerates the test vectors from the reference model, `make tile-place` and `make node-place` run the flow to placement, `make tile-cts` builds the tile's clock tree, and `make tile-views` writes the tile's LEF and Liberty for the node. Every stage writes a checkpoint database under `build/` and reruns only when the content of its inputs changes.
 
 ## Tools
 
@@ -59,7 +60,7 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 ## Open items
 
-- Clock trees, routing, GDS, the hand-off views and every layout, timing and deck check of `signoff` are not run yet, and neither are gate-level simulation, equivalence, the scan shift simulation and the Vt and leakage figures.
+- The node's clock tree, routing at both levels, GDS, the hand-off views and every layout, timing and deck check of `signoff` are not run yet, and neither are gate-level simulation, equivalence, the scan shift simulation and the Vt and leakage figures.
 - The tile has 48,883 synthesized cells against the planned 28,000, and the top 34,883 against 16,000. Both stay under the specification's cell limits. The outline was derived again from the real tile area (run T5).
 - Node mutants are at their bar: 26 of 30 caught over all modules and 19 of 20 in control logic. Four survivors can change no output in a zero-delay simulation (an unused compressor row, a clock-gate clock pin, two SRAM enables while idle).
 - A two-node test of a core reset across a slot boundary is not built. The rule is stated in the interface specification, and the item stands in `signoff/pending` as `two_node_reset`.
