@@ -40,9 +40,9 @@ NODE_TOP_LAYER := M7
 NODE_HOLD_MARGIN := 10
 NODE_ROUTE_ADJUSTMENT := 0.25
 NODE_CONGESTION_ITERATIONS := 10
-# Repair on the routed estimates and route again (1), or route once (0): run N18 routed once,
-# since the repair on the routed estimates had not ended its first pass in 10 minutes
-NODE_GRT_REPAIR ?= 0
+# Repair on the routed estimates and route again (1), or route once (0). Run N19 routed once
+# and lost 127 ps of hold between the clock tree and global routing, unrepaired.
+NODE_GRT_REPAIR ?= 1
 
 NODE_FLOORPLAN_SETTINGS := NODE_DIE_WIDTH=$(NODE_DIE_WIDTH) NODE_DIE_HEIGHT=$(NODE_DIE_HEIGHT) NODE_TILE_CHANNEL=$(NODE_TILE_CHANNEL) NODE_ROW_CHANNEL=$(NODE_ROW_CHANNEL) \
 	NODE_NOTCH_WIDTH=$(NODE_NOTCH_WIDTH) NODE_NOTCH_HEIGHT=$(NODE_NOTCH_HEIGHT) \
@@ -88,10 +88,10 @@ $(NODE_STAMPS)/pdn: $(NODE_BUILD)/2_1_floorplan.odb $(NODE_FLOW)/pdn.tcl $(NODE_
 $(NODE_STAMPS)/place: $(NODE_BUILD)/2_floorplan.odb $(NODE_FLOW)/place.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_PLACE_SETTINGS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(NODE_STAMPS)/cts: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
+$(NODE_STAMPS)/cts: $(NODE_BUILD)/3_place.odb $(NODE_FLOW)/cts.tcl $(NODE_FLOW)/clock_lines.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(NODE_STAMPS)/grt: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/global_route.tcl flow/common/route.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
+$(NODE_STAMPS)/grt: $(NODE_BUILD)/4_cts.odb $(NODE_FLOW)/global_route.tcl $(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS) $(NODE_GRT_REPAIR)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/route: $(NODE_BUILD)/5_1_grt.odb $(NODE_FLOW)/detail_route.tcl flow/common/route.tcl $(NODE_COMMON) FORCE

@@ -2,6 +2,7 @@
 set node_corners {ss ff}
 source $::env(NODE_FLOW)/read_views.tcl
 source flow/scan/scan.tcl
+source $::env(NODE_FLOW)/clock_lines.tcl
 stage_start 4_cts
 read_db $::env(BUILD_DIR)/3_place.odb
 source flow/common/rc.tcl
@@ -128,27 +129,7 @@ read_constraints $::env(NODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the latest rising arrival of clk at a pin at the slow corner, in ps
-proc clock_arrival {pin} {
-  sta::redirect_string_begin
-  set failed [catch {report_arrival -scene ss $pin} message]
-  set report [sta::redirect_string_end]
-  if {$failed} {
-    error "no arrival at $pin: $message $report"
-  }
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
-    error "no clk arrival at $pin"
-  }
-  return $late
-}
-
-# Read the tile's insertion delay at the slow corner from its Liberty
-set liberty [open $::env(NODE_TILE_VIEWS)/che_tile_ss.lib]
-set text [read $liberty]
-close $liberty
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_insertion]} {
-  error "no max_clock_tree_path in the tile's slow view"
-}
+set tile_insertion [tile_insertion]
 
 # Find the mean arrival at the leaves of the ungated tree
 set leaf_sum 0.0
@@ -259,25 +240,8 @@ puts [format "clock gates: %d of %d moved; gated register means %.1f to %.1f ps 
   $moved $gates [lindex $old_spread 0] [lindex $old_spread end] [lindex $new_spread 0] [lindex $new_spread end]]
 estimate_parasitics -placement
 
-# Find the mean arrival at each tile's port-stage lane registers, which meet its pins
-# Each register on a buffered net counts with the output of the buffer that drives its clock pin.
-set lane_sum {}
-set lane_count {}
-foreach inst [$block getInsts] {
-  if {![regexp {^g_tile\\?\[(\d+)\\?\]\.u_lane\.(return_)?port_} [$inst getName] -> index]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set driver ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  if {$driver eq ""} continue
-  dict incr lane_count $index
-  set arrival [clock_arrival $driver]
-  dict set lane_sum $index [expr {[expr {[dict exists $lane_sum $index] ? [dict get $lane_sum $index] : 0.0}] + $arrival}]
-}
+# Find each tile's clock target from its port-stage lane registers
+set tile_targets [tile_clock_targets [lmap pin $tile_pins {[$pin getInst] getName}]]
 
 # Give the tiles clock lines of their own from the clock port
 # No branch of the register tree arrives early enough near every tile (run N15:
@@ -300,14 +264,10 @@ set root_net [odb::dbNet_create $block clk_tiles]
 [$tile_root findITerm Y] connect $root_net
 $tile_root setLocation $root_x $root_y
 $tile_root setPlacementStatus PLACED
-set tile_targets {}
 set line_buffers 0
 foreach pin $tile_pins {
   set name [[$pin getInst] getName]
-  if {![regexp {g_tile\\?\[(\d+)\\?\]} $name -> index] || ![dict exists $lane_count $index]} {
-    error "no lane registers found for $name"
-  }
-  dict set tile_targets $name [expr {[dict get $lane_sum $index] / [dict get $lane_count $index] - $tile_insertion}]
+  regexp {g_tile\\?\[(\d+)\\?\]} $name -> index
   set box [$pin getBBox]
   set pin_x [$box xMin]
   set pin_y [$box yMin]
@@ -344,43 +304,13 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# Pad each tile's clock with buffers until it reaches its target
-# Each round measures every tile on fresh estimates and puts a buffer ahead of a
-# pin that is more than 10 ps early for each 30 ps that it is early.
+# Pad each tile's clock until it reaches its target
 set ::clock_tree_built 1
 read_constraints $::env(NODE_SDC)
 set_propagated_clock [all_clocks]
-set pads 0
-for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
-  set early {}
-  dict for {name target} $tile_targets {
-    set arrival [clock_arrival $name/clk]
-    if {$arrival < $target - 10.0} {
-      lappend early $name [expr {max(1, int(($target - $arrival) / 30.0))}]
-    }
-    if {$round == 1} {
-      puts [format "tile %s clock at %.1f ps for a target of %.1f ps" $name $arrival $target]
-    }
-  }
-  if {![llength $early]} break
-  foreach {name count} $early {
-    set box [[[$block findInst $name] findITerm clk] getBBox]
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      incr pads
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] -location [list $x $y] \
-        -buffer_name clk_tile_pad_$pads -net_name clk_tile_pad_$pads
-    }
-  }
-  detailed_placement
-  puts "tile clock pads, round $round: [expr {[llength $early] / 2}] tiles early, $pads pads in all"
-}
+pad_tile_clocks $tile_targets 8 -placement clk_tile_pad
 estimate_parasitics -placement
-dict for {name target} $tile_targets {
-  puts [format "tile %s clock at %.1f ps for a target of %.1f ps" $name [clock_arrival $name/clk] $target]
-}
+report_tile_clocks $tile_targets
 
 # Read the constraints again, so the port budgets follow the real clock arrival
 set ::clock_tree_built 1

@@ -2,6 +2,7 @@
 set node_corners {ss ff}
 source $::env(NODE_FLOW)/read_views.tcl
 source flow/common/route.tcl
+source $::env(NODE_FLOW)/clock_lines.tcl
 stage_start 5_1_grt
 
 read_db $::env(BUILD_DIR)/4_cts.odb
@@ -29,8 +30,9 @@ puts "released the non-default rule of $released nets"
 # cells, most of them on scan-in pins. The incremental reroute after repair
 # stopped with GRT-0228 (an edge usage of 65535 in the row channel, run N18), so
 # the repaired placement is routed again in full.
+# Resistance-aware routing keeps the long hub-to-lane nets off the thin lower layers.
 proc route_node_globally {report} {
-  global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose \
+  global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -allow_congestion -verbose -resistance_aware \
     -congestion_report_file [congestion_report $report]
   if {![grt::have_routes]} {
     error "global routing left no routes"
@@ -43,7 +45,19 @@ route_node_globally 5_1_congestion
 # NODE_GRT_REPAIR = 0 keeps the clock tree's repair and routes once: setup repair on
 # the routed estimates of run N18 (from -292 ps, 821 endpoints) was still at its
 # first pass after 10 minutes.
+# The tiles' clock lines are long wires, so their arrivals move once routed:
+# measure them against targets from the lane registers on the routed estimates
+set tile_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "che_tile"} {
+    lappend tile_names [$inst getName]
+  }
+}
+estimate_parasitics -global_routing
+set tile_targets [tile_clock_targets $tile_names]
+report_tile_clocks $tile_targets
 if {$::env(NODE_GRT_REPAIR)} {
+  pad_tile_clocks $tile_targets 1 -global_routing clk_tile_route_pad
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 4

@@ -18,8 +18,32 @@ stitch_node_chains
 # Buffer every port, so that each switching port has a driver of its own
 buffer_ports
 
+# Keep the scan controls out of timing-driven placement
+# The functional mode holds them constant, so repair skips their nets, and sign-off
+# still judges their slew (11,629 pins over on one unbuffered scan_en, run SN2).
+set scan_controls {scan_en scan_mode}
+foreach control $scan_controls {
+  set_dont_touch [get_nets $control]
+  set_disable_timing [get_ports $control]
+}
+
 # Place the top logic, weighting nets by slack
 global_placement -timing_driven -density $::env(NODE_PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Build the scan control trees from the placed loads, each driven by a buffer at its port
+set dbu [$block getDbUnitsPerMicron]
+foreach control $scan_controls {
+  unset_disable_timing [get_ports $control]
+  unset_dont_touch [get_nets $control]
+  if {[llength [[$block findNet $control] getITerms]] < 2} {
+    error "scan control $control has a port buffer already, so its loads lie behind it"
+  }
+  fanout_tree $control BUFx8_ASAP7_75t_L 24 2.16 4
+  set box [[$block findBTerm $control] getBBox]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $control] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name ${control}_port_buffer -net_name ${control}_tree
+}
 write_checkpoint 3_1_place_gp.odb
 
 # Repair slew, load and fanout on the placed wires, then setup
