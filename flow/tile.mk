@@ -41,7 +41,7 @@ TILE_ENV := DESIGN=$(TILE) BUILD_DIR=$(TILE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFO
 # Run one openroad stage script with its log
 tile_openroad = $(TILE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit flow/tile/$(2).tcl 2>&1 | tee $(TILE_LOGS)/$(3).log
 
-.PHONY: tile-synth tile-floorplan tile-ci tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-sdc tile-clean
+.PHONY: tile-synth tile-floorplan tile-ci tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-sdc tile-clean
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
@@ -50,6 +50,7 @@ tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-grt: $(TILE_BUILD)/5_1_grt.odb
 tile-route: $(TILE_BUILD)/5_2_route.odb
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
@@ -80,7 +81,10 @@ $(TILE_STAMPS)/grt: $(TILE_BUILD)/4_cts.odb flow/tile/global_route.tcl flow/comm
 $(TILE_STAMPS)/route: $(TILE_BUILD)/5_1_grt.odb flow/tile/detail_route.tcl flow/common/route.tcl $(TILE_COMMON) FORCE
 	@STAMP_SETTINGS="$(TILE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(TILE_STAMPS)/final: $(TILE_BUILD)/5_2_route.odb flow/tile/final.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
+$(TILE_STAMPS)/eco: $(TILE_BUILD)/5_2_route.odb flow/tile/eco.tcl flow/common/route.tcl flow/common/extraction.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
+	@STAMP_SETTINGS="$(TILE_TOP_LAYER) $(TILE_HOLD_MARGIN) $(TILE_SETUP_MARGIN)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_STAMPS)/final: $(TILE_BUILD)/5_3_eco.odb flow/tile/final.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
 	@STAMP_SETTINGS="$(TILE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TILE_STAMPS)/gds: $(TILE_BUILD)/6_final.odb scripts/stream_gds.py FORCE
@@ -112,6 +116,9 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_STAMPS)/grt | $(TILE_LOGS)
 
 $(TILE_BUILD)/5_2_route.odb: $(TILE_STAMPS)/route | $(TILE_LOGS)
 	$(call tile_openroad,,detail_route,5_2_route)
+
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_STAMPS)/eco | $(TILE_LOGS)
+	$(call tile_openroad,HOLD_MARGIN=$(TILE_HOLD_MARGIN) SETUP_MARGIN=$(TILE_SETUP_MARGIN),eco,5_3_eco)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/final | $(TILE_LOGS)
 	$(call tile_openroad,,final,6_final)

@@ -144,3 +144,68 @@ Later in SN2, constrained, sdc and lvs passed, and clocks failed:
                       at 0.6548, mean 0.7573; 212 of 551 port registers over
                       fail slew/func/TT: 215.89 ps (at most 60), u_estimate_store.ram_write_data[85]$_DFF_P_/CLK;
                       46 of 11284 pins over
+
+N20: scan control trees, straps under the bumps, repair after global routing
+---------------------------------------------------------------------------
+
+N20 builds the node of commit b6abea4 on the global-route views of tile run T11,
+with three changes from the misses of SN2:
+
+- The node's scan_en and scan_mode now get the tile's fanout trees after
+  timing-driven placement, each fed by a BUFx12f at its port:
+
+  ::
+
+     fanout tree on scan_en: 11300 loads, 495 buffers in 3 levels
+     fanout tree on scan_mode: 193 loads, 12 buffers in 2 levels
+
+- The M8 and M9 straps were offset from the core's corner, one 2.16 um margin
+  inside the die, while the bump feed points count from the die's corner. Every
+  strap therefore lay 2.16 um beside its feed points, and sign-off's IR check found
+  no M9 wire under them. The offsets now take the margin off, and the power-grid
+  stage stops when any feed point lies on no M9 wire of its net. Run on the old
+  offsets, that check stops as it should:
+
+  ::
+
+     Error: pdn_unshifted.tcl, 118 bump feed point 20.000 20.000 of VDD lies on no M9 wire of its net
+
+  With the new offsets all 1,044 VDD and 882 VSS points lie on their straps. The
+  committed feed points are unchanged, since they were right.
+- Global routing is resistance-aware, and repairs slew, setup and hold on the
+  routed estimates before it routes again in full.
+
+=========================  ==============  ==============  ==========
+stage                      setup WNS (ps)  hold WNS (ps)   overflow
+=========================  ==============  ==============  ==========
+placement                  +18.3
+clock tree                 -45.2           -68.9
+global route, before repair -196.5                         931
+=========================  ==============  ==============  ==========
+
+The clock tree added 20,402 hold buffers, and the hold misses left are scan
+inputs in lane 6 and the delta tree. The worst setup path after the tree is a
+clock-gate enable in the chain merge's buffer, whose gate is clocked 179 ps
+ahead of the launching register across about 400 um.
+
+The tiles' clock lines reach most tiles on target after the tree, but not the
+farthest. On the routed estimates every line is slower, and only four tiles are
+early:
+
+=======  ===========  ================  ==================
+tile     target (ps)  after tree (ps)   global route (ps)
+=======  ===========  ================  ==================
+0        390.4        506.7             535.8
+1        402.8        456.8             564.5
+7        391.9        523.7             519.3
+10       384.4        406.3             489.0
+13       413.2        410.3             445.5
+=======  ===========  ================  ==================
+
+(The targets at global route are read again on routed estimates: 370.1 ps for
+tile 0, 390.1 ps for tile 1.) A late tile launches its deltas late into the lanes
+and captures the lanes' operands late. A second padding round at global routing
+stopped in the detailed placer (``insert_buffer``, signal 8, from
+``dpl::Opendp::pointOffMacro``), and would have served only the four early tiles,
+so the stage now only reports the lines. The lines need a faster build in the
+clock-tree stage.

@@ -40,3 +40,5 @@ ST5,2026-12-23,che_tile,3b27c9d,sign-off,38.6,,-9.6,,,,,SLVT swaps of 11 data ce
 ST6,2026-12-23,che_tile,3b27c9d,sign-off,-0.4,,3.5,,0,6900,50714,T10 final rebuilt without swaps (bc25350); SIGNOFF OPEN as ST3; record committed
 N19,2026-12-23,che_node,3b27c9d,GDS,-331.2,-44968.8,,757,0,,61701,commit 6aa3723 on T10's global-route views; CTS -66.9/-69.0 with 20499 hold buffers; grt -326.3/-196.4 without repair; 0 markers after 6 iterations in 2 h 14 min
 SN2,2026-12-23,che_node,3b27c9d,sign-off,-331.2,,-231.7,,,,,partial figures; slack and electrical open (11629 slew pins, scan_en without tree); 16 unlisted scan crossings; later checks not reached
+T11,2026-12-23,che_tile,3b27c9d,GDS,23.3,0.0,9.3,0,0,6907,,commit b6abea4 plus the repair stage; grt +24.3/+10.0; drt 0 markers in 38 min; repair stage 2 slew nets 79 hold buffers then routed again (0 markers)
+ST7,2026-12-23,che_tile,3b27c9d,sign-off,23.3,,9.3,,,6907,,SIGNOFF FAIL only on the listed slack and electrical rows, which are removed; rtl open; IR 0.22%; leakage TT 0.184 mW

@@ -297,3 +297,94 @@ runs/signoff.csv:
                            u_pilot_buffer.frame[0].slot[59].u_clock_gate.u_icg/ENA; 1 of 14236 endpoints miss
    OPEN  rtl          fail registers: 4037 of 7211 registers' next states differ from the RTL
    SIGNOFF OPEN che_tile (not signed off): 23 passed; open: rtl, slack, electrical
+
+T11: the tile rebuilt, and a repair stage on the routed tile
+------------------------------------------------------------
+
+T11 rebuilds the tile of commit 495f168 from a clean build folder on 12 threads.
+Its figures before detailed routing differ a little from T10's (global route
++24.3 ps against +20.6 ps), and detailed routing ended clean after 6 iterations
+in 38 minutes, with no other run on the machine for most of it:
+
+=========================  ==============  ==============
+stage                      setup WNS (ps)  hold WNS (ps)
+=========================  ==============  ==============
+placement                  -14.2
+clock tree                 +17.1           +8.5
+global route (no overflow) +24.3           +10.0
+detailed route, extracted  +18.2
+=========================  ==============  ==============
+
+A new stage (``make tile-eco``, ``flow/tile/eco.tcl``) repairs the routed tile
+before fill, on its own extraction with the platform's via resistances, read
+once for each corner. It repairs slew with a 5 ps margin, then setup and hold past
+the stage margins (20 ps and 10 ps), legalizes only the new and resized cells,
+and routes again from new guides. On T11 it found 2 slew misses and 79 hold
+endpoints under the 10 ps margin, the worst a scan input at +5.7 ps:
+
+::
+
+   5_3_eco: setup WNS 18.2 ps, TNS 0.0 ps
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   [INFO RSZ-0032] Inserted 79 hold buffers.
+
+The first version kept the routed wires and took them off only the nets whose
+pins had changed. The router's first pass then counted 1.2 million markers
+against the kept wires, so that run was stopped. The stage now takes every
+signal wire off and routes again in detail from the incremental guides, which
+costs one full detailed route.
+
+The repaired tile routed clean again after 6 iterations, and the stage took 71
+minutes on 8 threads beside the node's global routing:
+
+::
+
+   5_2_route: 0 routing markers left
+   wrote build/che_tile/5_3_eco.odb after 4265 s
+
+ST7: sign-off of T11
+--------------------
+
+``signoff run signoff/che_tile.toml --record -j 3`` on the repaired tile took 24
+minutes. Setup, hold and slew now pass in every mode and corner, and the rows
+that listed their misses came out of the open items:
+
+::
+
+   fail pending/*: nothing fails under the pending row che_tile:slack: remove the row
+   fail pending/*: nothing fails under the pending row che_tile:electrical: remove the row
+   setup/func/SS: 0.023277 ns, pilot_valid_q$_SDFF_PN0_/QN to u_pilot_buffer.frame[0].slot[55].u_clock_gate.u_icg/ENA
+   slew/func/FF: 0 pins over; worst _82132_/A 0.3038 ns (at most 0.32)
+   OPEN  rtl          fail registers: 4037 of 7211 registers' next states differ from the RTL
+   drop/VDD 0.22314 % (at most 0.4)
+   figures: setup_slack_ns=0.023277 hold_slack_ns=0.009318 power_mw=13.479 cell_area_um2=6907.1
+
+=====================  ================  ================
+figure                 ST6 (T10)         ST7 (T11, repair)
+=====================  ================  ================
+setup WNS              -0.4 ps           +23.3 ps
+hold WNS               +3.5 ps           +9.3 ps
+slew pins over limit   25                0
+IR drop, VDD           0.23%             0.22%
+leakage at TT          0.184 mW          0.184 mW
+=====================  ================  ================
+
+The run's verdict reads SIGNOFF FAIL only because the two rows were still listed.
+With them removed, ``rtl`` is the tile's one open check.
+
+Why ``rtl`` stays open
+----------------------
+
+A run of the ``rtl`` check alone on the synthesized netlist, and trial runs on
+netlists synthesized from changed copies of the flow and the RTL, found the
+cause. In the butterfly, ``tail_valid[0]``, ``tail_power[0]`` and
+``tail_average[0]`` hold the same first stage as ``x_valid``, ``x_power`` and
+``x_average``, and Yosys's ``opt_merge`` folds each pair into one flip-flop named
+``x_*``. The check does not pair the merged registers, so every register that
+reads ``y_valid``, ``y_power`` or ``y_average`` differs, the pilot buffer's
+stored words (3,328) among them. The trials proved every register once the merge
+was prevented, either with a ``keep`` attribute on the six flip-flops or with the
+tails starting from ``x_*``. The RTL now takes the second way, which leaves the
+tile's flip-flop count unchanged and passed the tile's and node's benches (tile
+run T12).

@@ -45,8 +45,9 @@ route_node_globally 5_1_congestion
 # NODE_GRT_REPAIR = 0 keeps the clock tree's repair and routes once: setup repair on
 # the routed estimates of run N18 (from -292 ps, 821 endpoints) was still at its
 # first pass after 10 minutes.
-# The tiles' clock lines are long wires, so their arrivals move once routed:
-# measure them against targets from the lane registers on the routed estimates
+# Report the tiles' clocks against their targets on the routed estimates
+# Padding here stops in the detailed placer (insert_buffer, signal 8), and in
+# run N20 every tile but four came late, so the lines need a faster build instead.
 set tile_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "che_tile"} {
@@ -57,7 +58,6 @@ estimate_parasitics -global_routing
 set tile_targets [tile_clock_targets $tile_names]
 report_tile_clocks $tile_targets
 if {$::env(NODE_GRT_REPAIR)} {
-  pad_tile_clocks $tile_targets 1 -global_routing clk_tile_route_pad
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 4
