@@ -111,6 +111,7 @@ if {$node_spef ne ""} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     cannot_run "unexpected parasitic annotation report: $text"
   }
+  set unloaded {}
   if {$unannotated || $partial} {
     sta::with_output_to_variable listing {
       report_parasitic_annotation -report_unannotated
@@ -119,9 +120,41 @@ if {$node_spef ne ""} {
     set channel [open $file w]
     puts $channel $listing
     close $channel
-    cannot_run "$unannotated drivers without parasitics and $partial partially annotated, listed in $file"
+
+    # Sort out drivers whose nets have no load: an unread input port, or a dangling
+    # buffer left by repair, has no wire and so no parasitics, and times nothing
+    set loaded {}
+    foreach line [split $listing "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
+      set pin [get_pins -quiet $line]
+      if {[llength $pin] != 1} {
+        set pin [get_ports -quiet $line]
+      }
+      if {[llength $pin] != 1} {
+        cannot_run "unparsed line in the parasitic annotation report: $line"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set loads 0
+      if {[llength $net]} {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          incr loads
+        }
+        foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+          incr loads
+        }
+      }
+      if {$loads} {
+        lappend loaded $line
+      } else {
+        lappend unloaded $line
+      }
+    }
+    if {[llength $loaded] || $partial} {
+      cannot_run "[llength $loaded] loaded drivers without parasitics and $partial partially annotated, listed in $file"
+    }
   }
-  progress "read parasitics, every driver annotated"
+  progress "read parasitics, every driver with a load annotated; [llength $unloaded] drivers without a load"
 }
 
 # Read the mode's constraints with the built trees, and fail on a name that matches nothing
@@ -153,7 +186,11 @@ set figures {}
 file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "$label\nnode [file normalize $::env(FLAT_NODE_NETLIST)]\ntile [file normalize $::env(FLAT_TILE_NETLIST)]"
-puts $channel "constraints $::env(FLAT_SDC)\nparasitics '$node_spef' '$tile_spef'\n"
+puts $channel "constraints $::env(FLAT_SDC)\nparasitics '$node_spef' '$tile_spef'"
+if {[info exists unloaded]} {
+  puts $channel "drivers without a load, so without parasitics: [llength $unloaded] ([join [lrange $unloaded 0 9] {, }])"
+}
+puts $channel ""
 close $channel
 foreach {check side} $checks {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
