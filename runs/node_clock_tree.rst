@@ -105,7 +105,7 @@ The incremental routing after the slew repair ran for 45 minutes without output
 and was stopped. The node is not routed; its tree has to close first.
 
 N15: per-lane hub gates and tile clock lines (not kept)
-------------------------------------------------------
+-------------------------------------------------------
 
 Commit 3b27c9d gives the hub stage one clock gate for each tile's 24 pilot bits, and
 the flow builds the node on tile views written from the tile's clock-tree database
@@ -134,7 +134,7 @@ again put the clock gates' clock pins anywhere from 499 to 798 ps, and the gated
 registers from 610 to 887 ps.
 
 N16: hub stage fixed in the hub, clock gates hung by script (not kept)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The floorplan now fixes the 384 hub-stage registers in a band under the pilot input
 registers, each under the register that feeds it. After the build, each clock gate
@@ -166,7 +166,7 @@ are not in the tree:
   hold buffer at 41% of its chain's hops even with a balanced tree (run T9: 2,927).
 
 N17: shares near their tiles, repeaters kept (kept)
---------------------------------------------------
+---------------------------------------------------
 
 N17 is built on the routed tile's views (run T9), from the floorplan on. Each tile
 now takes the scan share with an end nearest its ``scan_out``, the clock-tree stage

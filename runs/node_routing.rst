@@ -146,7 +146,7 @@ Later in SN2, constrained, sdc and lvs passed, and clocks failed:
                       46 of 11284 pins over
 
 N20: scan control trees, straps under the bumps, repair after global routing
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 N20 builds the node of commit b6abea4 on the global-route views of tile run T11,
 with three changes from the misses of SN2:
@@ -175,13 +175,26 @@ with three changes from the misses of SN2:
 - Global routing is resistance-aware, and repairs slew, setup and hold on the
   routed estimates before it routes again in full.
 
-=========================  ==============  ==============  ==========
-stage                      setup WNS (ps)  hold WNS (ps)   overflow
-=========================  ==============  ==============  ==========
-placement                  +18.3
-clock tree                 -45.2           -68.9
-global route, before repair -196.5                         931
-=========================  ==============  ==============  ==========
+============================  ==============  ==============  ==========
+stage                         setup WNS (ps)  hold WNS (ps)   overflow
+============================  ==============  ==============  ==========
+placement                     +18.3
+clock tree                    -45.2           -68.9
+global route, before repair   -196.5                          931
+global route, repaired        -230.1          -109.6          945
+============================  ==============  ==============  ==========
+
+Setup repair on the routed estimates took the worst slack from -196.5 to
+-151.6 ps and the total from -45.8 to -38.9 ns. Hold repair on the routed
+estimates had not left its first iteration after 70 minutes, so that run was
+stopped; on placement estimates it took 3 minutes for 2,115 buffers. A repair
+buffer then landed over a tile, beyond the legalizer's default reach (``[ERROR
+DPL-0036] Detailed placement failed`` on ``wire38379``), and the stage now
+legalizes with a reach of 1,500 sites and 400 rows. Routed again in full, the
+total setup miss is a third of N19's (-12.8 ns against -45.0 ns), but the
+worst hold misses are scan inputs in lane 12 at -109.6 ps, whose clock arrives
+about 110 ps later on the routed estimates than on the placement estimates that
+hold repair saw.
 
 The clock tree added 20,402 hold buffers, and the hold misses left are scan
 inputs in lane 6 and the delta tree. The worst setup path after the tree is a

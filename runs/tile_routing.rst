@@ -119,14 +119,14 @@ their registers' names, and the scan-enable and scan-mode trees hang on one
 BUFx12f at their ports (``buffer_ports`` skips a port under case analysis, so in
 ST1 the port drove the tree's top directly). The flow reports SS and FF together.
 
-=========================  ==============  ==============  ===================
-stage                      setup WNS (ps)  hold WNS (ps)   utilization (taps)
-=========================  ==============  ==============  ===================
-placement                  -14.2                           53.8%
-clock tree                 +7.7            +8.5            57.3%
-global route               +0.8            +10.0           57.4%
-final, extracted SS        +89.5
-=========================  ==============  ==============  ===================
+============================  ==============  ==============  ===================
+stage                         setup WNS (ps)  hold WNS (ps)   utilization (taps)
+============================  ==============  ==============  ===================
+placement                     -14.2                           53.8%
+clock tree                    +7.7            +8.5            57.3%
+global route                  +0.8            +10.0           57.4%
+final, extracted SS           +89.5
+============================  ==============  ==============  ===================
 
 The clock-tree stage added 2,927 hold buffers, most of them on scan-in pins, and
 global routing 87 more, with no overflow. Detailed routing took 58 minutes on 8
@@ -193,13 +193,13 @@ ends in four buffers under the port buffer (311 buffers in 3 levels, against 13
 top buffers in T9), and setup repair at the clock tree and at global routing aims
 20 ps past zero.
 
-=========================  ==============  ==============
-stage                      setup WNS (ps)  hold WNS (ps)
-=========================  ==============  ==============
-placement                  -14.2
-clock tree                 +17.1           +8.5
-global route (no overflow) +20.6           +10.0
-=========================  ==============  ==============
+============================  ==============  ==============
+stage                         setup WNS (ps)  hold WNS (ps)
+============================  ==============  ==============
+placement                     -14.2
+clock tree                    +17.1           +8.5
+global route (no overflow)    +20.6           +10.0
+============================  ==============  ==============
 
 Detailed routing ended clean after 6 iterations, in 2 h 05 min on 12 threads
 (peak 19.5 GB), against 58 minutes on 8 threads for T9 on another machine:
@@ -306,14 +306,14 @@ Its figures before detailed routing differ a little from T10's (global route
 +24.3 ps against +20.6 ps), and detailed routing ended clean after 6 iterations
 in 38 minutes, with no other run on the machine for most of it:
 
-=========================  ==============  ==============
-stage                      setup WNS (ps)  hold WNS (ps)
-=========================  ==============  ==============
-placement                  -14.2
-clock tree                 +17.1           +8.5
-global route (no overflow) +24.3           +10.0
-detailed route, extracted  +18.2
-=========================  ==============  ==============
+============================  ==============  ==============
+stage                         setup WNS (ps)  hold WNS (ps)
+============================  ==============  ==============
+placement                     -14.2
+clock tree                    +17.1           +8.5
+global route (no overflow)    +24.3           +10.0
+detailed route, extracted     +18.2
+============================  ==============  ==============
 
 A new stage (``make tile-eco``, ``flow/tile/eco.tcl``) repairs the routed tile
 before fill, on its own extraction with the platform's via resistances, read
