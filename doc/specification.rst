@@ -498,7 +498,11 @@ tile's share of the hub's pilot registers, was the last that the runs called for
 (the worst setup path of the node's clock tree in run N11 ended at the single hub
 gate's enable). The outline is fixed with the freeze, and the die area is a goal
 of the node's sign-off configuration. A later RTL change needs a reason from a
-report, a review or a failing test. The drawing and the main sizes table
+report, a review or a failing test. One such change followed from the tile's
+``rtl`` check, which could not pair the butterfly's first tail stage with the
+registers that synthesis merged it into (4,037 of 7,211 registers open in run
+ST7): the tail flags now start from ``x_valid``, ``x_power`` and ``x_average``.
+The function and the flip-flop count are unchanged. The drawing and the main sizes table
 below show the outline of runs T5 to T8, which the routed tile was built in.
 
 ::

@@ -189,29 +189,32 @@ module che_butterfly (
   );
 
   // Track the difference through the multiplier
-  logic [3:0]      tail_valid;
-  logic [3:0]      tail_power;
-  logic [3:0]      tail_average;
+  // The flags ride behind x_valid, x_power and x_average, which hold the same first
+  // stage: a copy of their own was merged into those registers by synthesis, and the
+  // RTL check could not pair the merged registers.
+  logic [2:0]      tail_valid;
+  logic [2:0]      tail_power;
+  logic [2:0]      tail_average;
   logic [3:0][5:0] tail_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_valid <= '0;
     end else begin
-      tail_valid <= {tail_valid[2:0], read_valid};
+      tail_valid <= {tail_valid[1:0], x_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tail_power <= {tail_power[2:0], read_power};
-    tail_average <= {tail_average[2:0], read_average};
+    tail_power <= {tail_power[1:0], x_power};
+    tail_average <= {tail_average[1:0], x_average};
     tail_address <= {tail_address[2:0], read_address_b};
   end
 
   // Keep 13 bits of the rounded products, which bound every pass
-  assign y_valid = tail_valid[3];
-  assign y_power = tail_power[3];
-  assign y_average = tail_average[3];
+  assign y_valid = tail_valid[2];
+  assign y_power = tail_power[2];
+  assign y_average = tail_average[2];
   assign y_address = tail_address[3];
   assign y_value = {rotated_real[24:12], rotated_imag[24:12]};
 
