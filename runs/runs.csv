@@ -42,3 +42,5 @@ N19,2026-12-23,che_node,3b27c9d,GDS,-331.2,-44968.8,,757,0,,61701,commit 6aa3723
 SN2,2026-12-23,che_node,3b27c9d,sign-off,-331.2,,-231.7,,,,,partial figures; slack and electrical open (11629 slew pins, scan_en without tree); 16 unlisted scan crossings; later checks not reached
 T11,2026-12-23,che_tile,3b27c9d,GDS,23.3,0.0,9.3,0,0,6907,,commit b6abea4 plus the repair stage; grt +24.3/+10.0; drt 0 markers in 38 min; repair stage 2 slew nets 79 hold buffers then routed again (0 markers)
 ST7,2026-12-23,che_tile,3b27c9d,sign-off,23.3,,9.3,,,6907,,SIGNOFF FAIL only on the listed slack and electrical rows, which are removed; rtl open; IR 0.22%; leakage TT 0.184 mW
+T12,2026-12-24,che_tile,2cb85d2,GDS,24.6,0.0,9.1,0,0,6914,50874,butterfly tails start from x_*; synth 48882 cells; drt 73 min and repair stage 59 min on 6 to 8 threads beside the node; 0 markers
+ST8,2026-12-24,che_tile,2cb85d2,sign-off,24.6,,9.1,,,6914,,SIGNOFF PASS; rtl 7243 of 7243 registers proved; IR 0.29%; leakage TT 0.178 mW; power 13.33 mW

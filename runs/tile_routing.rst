@@ -388,3 +388,39 @@ was prevented, either with a ``keep`` attribute on the six flip-flops or with th
 tails starting from ``x_*``. The RTL now takes the second way, which leaves the
 tile's flip-flop count unchanged and passed the tile's and node's benches (tile
 run T12).
+
+T12 and ST8: the tile signed off
+--------------------------------
+
+T12 rebuilds the tile from the changed butterfly on 6 to 8 threads beside the
+node's run, through the repair stage. Synthesis gives 48,882 cells (49,084
+before). Detailed routing took 73 minutes and the repair stage 59, each ending
+with 0 markers; the repair added 3 slew buffers and 85 hold buffers:
+
+============================  ==============  ==============
+stage                         setup WNS (ps)  hold WNS (ps)
+============================  ==============  ==============
+placement                     +40.0
+clock tree                    +23.5           +8.1
+global route (no overflow)    +27.2           +10.0
+routed, extracted             +26.6
+final                         +24.6
+============================  ==============  ==============
+
+``signoff run signoff/che_tile.toml --record -j 4`` took 17 minutes and signed
+the tile off:
+
+::
+
+   PASS  rtl          5 of 5 items passed
+           registers 7243 of 7243 registers' next states proved equal to the RTL
+   setup/func/SS 0.024607 ns, u_threshold.zero_flags[27]$_SDFFE_PP0P_/QN to u_pilot_buffer.read_b[18]$_DFF_P_/D
+   hold/func/SS 0.019476 ns; hold over every mode and corner 0.009093 ns
+   slew/func/SS 0 pins over; worst _81158_/A 0.3044 ns (at most 0.32)
+   drop/VDD 0.28586 % (at most 0.4)
+   SIGNOFF PASS che_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Leakage at TT before Vt recovery is 0.178 mW, and the workload draws 13.33 mW.
+The Vt mix is SLVT 24.3%, RVT 53.6% and LVT 22.1% of 50,874 cells, and
+utilization 57.5% with taps (``make figures-vt-tile figures-utilization``). The
+final netlist still holds the five dangling buffers that repair leaves.

@@ -8,23 +8,23 @@ The picture shows the routed node of run N19: the sixteen tiles (grey) in the L-
 
 ## Status
 
-The tile of run T11 is routed to GDS, repaired on its own extraction by a stage of its own after detailed routing, and signed off in full (run ST7): setup (+23.3 ps), hold (+9.3 ps), slew, IR drop and every layout check pass, and `rtl` is its one open check. Its cause is found: synthesis merges three copies of a first pipeline stage in the butterfly, which the check cannot pair, and the RTL now starts those tails from the registers they copied (run T12). The node of run N19 was routed clean to GDS and signed off in part (run SN2): setup misses by 331.2 ps at SS across the row channel, hold by 231.7 ps at FF at the tiles' delta outputs, its unbuffered scan_en broke the slew limit on 11,629 pins, its bump feed points lay beside the M9 straps, and port skew reaches 102.5 ps against 40.7 ps. Run N20 rebuilds the node with scan control trees, straps under the bumps and repair after global routing. Nothing is signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change follows from the `rtl` check. Figures name their run and commit.
+The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). The node of run N19 was routed clean to GDS and signed off in part (run SN2): setup misses by 331.2 ps at SS across the row channel, hold by 231.7 ps at FF at the tiles' delta outputs, its unbuffered scan_en broke the slew limit on 11,629 pins, its bump feed points lay beside the M9 straps, and port skew reaches 102.5 ps against 40.7 ps. Run N20 rebuilds the node with scan control trees, straps under the bumps and repair after global routing, on the tile of run T11. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change, in the butterfly, follows from the tile's `rtl` check. Figures name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slot update (`bench_slot_cycles`) | 4,500 cycles | 4,142 | node bench workload, 3b27c9d |
 | Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, 3b27c9d |
 | chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 4 | node bench workload, 3b27c9d |
-| tile cells (synthesized) | about 28,000 (limit 56,000) | 49,084 | run ST2, 3b27c9d |
+| tile cells (synthesized) | about 28,000 (limit 56,000) | 48,882 | run ST8, 2cb85d2 |
 | top cells (synthesized) | about 16,000 (limit 32,000) | 34,883 | run N9, 8de6c90 |
-| tile setup and hold, every mode and corner, extracted, 5% OCV | met | setup +23.3 ps, hold +9.3 ps | run ST7 on T11, a0c4443 |
-| tile DRC, LVS, routing, placement, grid | clean | clean (DRC on 36 of 140 windows) | run ST7 |
-| tile static IR drop | 0.4% (the tile's share of 2.5%) | 0.22% | run ST7 |
-| tile slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 0.3038 ns at FF against 0.32 | run ST7 |
-| tile netlist against RTL (`rtl` check) | proved | 60 of 60 outputs proved; 4,037 of 7,211 registers' next states differ, from three merged butterfly registers | run ST7; RTL change in run T12 |
-| tile Vt mix by cell count | SLVT at most 32%, RVT at least 30% | SLVT 25.6%, RVT 52.1%, LVT 22.3% | run T10, `make figures-vt-tile` |
-| tile leakage at TT, before Vt recovery | recorded | 0.184 mW (13.5 mW on the workload) | run ST7 |
-| tile utilization | 58% | 57.4% with taps | run T10, `make figures-utilization` |
+| tile setup and hold, every mode and corner, extracted, 5% OCV | met | setup +24.6 ps, hold +9.1 ps | run ST8 on T12, 2cb85d2 |
+| tile DRC, LVS, routing, placement, grid | clean | clean (DRC on 36 of 140 windows) | run ST8 |
+| tile static IR drop | 0.4% (the tile's share of 2.5%) | 0.29% | run ST8 |
+| tile slew, capacitance, fanout | Liberty and SDC limits | none over, worst slew 0.3044 ns at SS against 0.32 | run ST8 |
+| tile netlist against RTL (`rtl` check) | proved | 60 of 60 outputs and 7,243 of 7,243 registers proved | run ST8 |
+| tile Vt mix by cell count | SLVT at most 32%, RVT at least 30% | SLVT 24.3%, RVT 53.6%, LVT 22.1% of 50,874 cells | run T12, `make figures-vt-tile` |
+| tile leakage at TT, before Vt recovery | recorded | 0.178 mW (13.33 mW on the workload) | run ST8 |
+| tile utilization | 58% | 57.5% with taps | run T12, `make figures-utilization` |
 | outline | L, about 2.2:1 | tile 66.096 x 191.97 um, node 895.104 x 406.080 um (2.20:1), die area of the L 298,505.1 um² | runs T10, N19, `scripts/check_floorplan.py` |
 | node after clock tree, SS and FF, estimated wires | setup and hold met | setup -66.9 ps, hold -69.0 ps, 20,499 hold buffers | run N19, 6aa3723 |
 | node global routing | no overflow | 757 overflow in the row channel's east end; setup -326.3 ps, hold -196.4 ps on routed estimates, without repair | run N19, 6aa3723 |
@@ -34,7 +34,7 @@ The tile of run T11 is routed to GDS, repaired on its own extraction by a stage 
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass; the 2 bad cases show the stall and CHAIN_CREDIT_ERROR | `make two-node-reset`, 996b5ea |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
 | mutants | 26 of 30, 14 of 20 control | node 26 and 19, tile 27 and 20; the node's pass again on 3b27c9d in CI | signoff mutants, f97349c |
-| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T11) and the node's 17 chains on its placed netlist (run N17) pass | `make scan-sim-tile`, a0c4443 |
+| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12) and the node's 17 chains on its placed netlist (run N17) pass | `make scan-sim-tile`, 2cb85d2 |
 | no unknown control output after reset | none | none in 6,502 clk and 526 cfg_clk cycles | `make xprop`, 3b27c9d |
 
 The slot figure runs from the later of a slot's first accepted beat and the previous slot's last merged delta to the slot's last merged delta. In back-to-back traffic the pilot source runs ahead of the engine, and the workload run also prints the time from the first accepted beat, which includes that queueing (`bench_slot_beat0_cycles`, 4,941). The specification, section Cycle budget, explains the difference.
@@ -77,9 +77,8 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
 - The node is not signed off (run SN2 on N19, `runs/node_routing.rst`). Setup misses by 331.2 ps on the row channel's long hub-to-lane operand paths, and hold by up to 231.7 ps where the tiles' delta outputs enter the lanes' return-port registers. The node's scan_en has no buffer tree, since the functional mode holds it constant and repair skips it (11,629 slew pins). The bump feed points lie on no M9 wire of the final database, so the drop was not computed. The node was built on the tile's global-route views, whose LEF differs from the routed tile's in 11 obstruction layers. Global routing leaves 757 overflow where the row channel meets the hub, and routes clean in detail. Leakage of the node at TT is not read out yet.
-- The tile's `rtl` check: 4,037 of 7,211 registers' next states differ (run ST7). Synthesis merges `tail_valid[0]`, `tail_power[0]` and `tail_average[0]` of the butterfly into `x_valid`, `x_power` and `x_average`, and the check does not pair merged registers. Trial runs with the merge prevented proved every register, and the RTL now starts the tails from `x_*` (run T12, `runs/tile_routing.rst`).
 - The tile holds five dangling buffers that repair left (for example `place2141`). Their nets have no load and so no parasitics; flat timing lists them apart.
-- Vt recovery has not run. The tile already meets the mix (SLVT 25.6%, RVT 52.1%); its leakage at TT before recovery is 0.184 mW (run ST3).
+- Vt recovery has not run. The tile already meets the mix (SLVT 24.3%, RVT 53.6%); its leakage at TT before recovery is 0.178 mW (run ST8).
 - Sign-off reads the node's die as its bounding box (363,484 um²), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
 - A chain reset whose release skew exceeds CREDIT_WAIT loses credits without a flag when the downstream node is released first (two-node bench, interface specification, section Core reset of a chain).
 - Remaining mutant survivors: four in the node and three in the tile, listed in the sign-off reports; none of the node's changes an output in a zero-delay simulation except possibly one multiplier-tree bit.
