@@ -222,3 +222,21 @@ stopped in the detailed placer (``insert_buffer``, signal 8, from
 ``dpl::Opendp::pointOffMacro``), and would have served only the four early tiles,
 so the stage now only reports the lines. The lines need a faster build in the
 clock-tree stage.
+
+Detailed routing of N20 ran on 8 threads beside the tile's runs and stopped after
+21 iterations with one marker left, an M4 spacing fault between net17849 and an
+obstruction at (536.92, 319.01) um:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 30550.
+   [INFO DRT-0199]   Number of violations = 4943.
+   [INFO DRT-0199]   Number of violations = 4033.
+   [INFO DRT-0199]   Number of violations = 174.
+   ...
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0267] cpu time = 08:09:26, elapsed time = 01:10:54, memory = 15266.29 (MB), peak = 19188.58 (MB)
+   5_3_antennas: 0 nets over the antenna ratio
+   6_final: setup WNS -192.8 ps, TNS -24548.4 ps
+
+The final setup miss is 138 ps smaller than N19's (-331.2 ps).

@@ -424,3 +424,9 @@ Leakage at TT before Vt recovery is 0.178 mW, and the workload draws 13.33 mW.
 The Vt mix is SLVT 24.3%, RVT 53.6% and LVT 22.1% of 50,874 cells, and
 utilization 57.5% with taps (``make figures-vt-tile figures-utilization``). The
 final netlist still holds the five dangling buffers that repair leaves.
+
+.. image:: pictures/che_tile_t12.png
+   :width: 150
+
+The picture shows the signed-off tile of T12, drawn from its final database by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.

@@ -4,7 +4,7 @@ Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna mas
 
 ![Routed node](runs/pictures/che_node_route.png)
 
-The picture shows the routed node of run N19: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
+The picture shows the routed node of run N20: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
 
 ## Status
 
