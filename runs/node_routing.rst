@@ -240,3 +240,46 @@ obstruction at (536.92, 319.01) um:
    6_final: setup WNS -192.8 ps, TNS -24548.4 ps
 
 The final setup miss is 138 ps smaller than N19's (-331.2 ps).
+
+SN3: sign-off of N20
+--------------------
+
+``signoff run signoff/che_node.toml --record -j 12`` started on the final node of
+N20, which is built on tile run T11 and the RTL before the butterfly change; the
+tile's views and GDS that sign-off reads are T11's. These figures are those it had
+printed when this record was written:
+
+::
+
+   PASS  lock, size, design, placement, structure, equiv, grid, bench (11 of 11), parasitics,
+         corners, coverage, gatesim, rtl, power, mutants, constrained, sdc
+   PASS  crossings    (the static scan_in entry holds; its open row is removed)
+   OPEN  slack        fail setup/func/SS: -0.19276 ns, u_estimate_store.capture_zero$_DFF_P_/QN to
+                      g_tile[1].u_lane.trunk_opd_old[1]$_SDFF_PP0_/D; 600 of 24674 endpoints miss
+                      fail hold/func/FF: -0.14184 ns, g_tile[12].u_tile/scan_out to
+                      g_tile[13].u_lane.trunk_threshold[16]$_DFF_P_/SI; 2202 of 24684 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 655 pins over; worst scan_en_tree_3_0/A 3.259 ns (at most 0.32)
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.1111 ns (at most 0.04069); 214 of 551 port registers over
+                      fail slew/func/TT: 168.18 ps (at most 60); 35 of 11284 pins over
+   OPEN  macros       fail lef/che_tile: 11 differences from the LEF that the layout was made with
+
+=====================  ==================  ==================
+figure                 SN2 (N19)           SN3 (N20)
+=====================  ==================  ==================
+setup WNS at SS        -331.2 ps           -192.8 ps
+hold WNS at FF         -231.7 ps           -141.8 ps
+slew pins over at SS   11,629              655
+port skew at SS        102.5 ps            111.1 ps
+clock slew pins (TT)   46                  35
+=====================  ==================  ==================
+
+- The scan_en tree now reaches every flip-flop, but the port buffer drives its four
+  root buffers, spread over the node, through one wire. Its slew of 3.26 ns needs
+  repeaters between the port and the root buffers.
+- Hold misses sit on scan inputs behind the tiles' scan outputs, at the tiles'
+  delta outputs into the lanes' return-port registers, and in the lanes' trunk
+  registers. The far tiles' late clock lines move both, so the lines come first.
+- The tile LEF differs only in the extent of the bloated obstructions (up to 59 nm),
+  because the global-route database has no fill cells. The node must be built on
+  the routed tile's views, which the tile's 70-minute detailed routing now allows
+  in one session.

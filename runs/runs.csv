@@ -44,3 +44,5 @@ T11,2026-12-23,che_tile,3b27c9d,GDS,23.3,0.0,9.3,0,0,6907,,commit b6abea4 plus t
 ST7,2026-12-23,che_tile,3b27c9d,sign-off,23.3,,9.3,,,6907,,SIGNOFF FAIL only on the listed slack and electrical rows, which are removed; rtl open; IR 0.22%; leakage TT 0.184 mW
 T12,2026-12-24,che_tile,2cb85d2,GDS,24.6,0.0,9.1,0,0,6914,50874,butterfly tails start from x_*; synth 48882 cells; drt 73 min and repair stage 59 min on 6 to 8 threads beside the node; 0 markers
 ST8,2026-12-24,che_tile,2cb85d2,sign-off,24.6,,9.1,,,6914,,SIGNOFF PASS; rtl 7243 of 7243 registers proved; IR 0.29%; leakage TT 0.178 mW; power 13.33 mW
+N20,2026-12-24,che_node,3b27c9d,GDS,-192.8,-24548.4,,945,1,,64467,commit 81fae55 on T11's global-route views; scan control trees; straps under the bumps; CTS -45.2/-68.9; grt repaired -230.1/-109.6; drt 1 marker after 21 iterations in 71 min
+SN3,2026-12-24,che_node,3b27c9d,sign-off,-192.8,,-141.8,,,,,partial figures; slack electrical clocks macros open; crossings now pass; 655 slew pins at the scan_en tree root

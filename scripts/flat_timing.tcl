@@ -128,13 +128,13 @@ if {$node_spef ne ""} {
       set line [string trim $line]
       if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
       set pin [get_pins -quiet $line]
-      if {[llength $pin] != 1} {
-        set pin [get_ports -quiet $line]
-      }
-      if {[llength $pin] != 1} {
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $line]] == 1} {
+        set net [get_nets -quiet $line]
+      } else {
         cannot_run "unparsed line in the parasitic annotation report: $line"
       }
-      set net [get_nets -quiet -of_objects $pin]
       set loads 0
       if {[llength $net]} {
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {

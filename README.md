@@ -8,7 +8,7 @@ The picture shows the routed node of run N20: the sixteen tiles (grey) in the L-
 
 ## Status
 
-The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). The node of run N19 was routed clean to GDS and signed off in part (run SN2): setup misses by 331.2 ps at SS across the row channel, hold by 231.7 ps at FF at the tiles' delta outputs, its unbuffered scan_en broke the slew limit on 11,629 pins, its bump feed points lay beside the M9 straps, and port skew reaches 102.5 ps against 40.7 ps. Run N20 rebuilds the node with scan control trees, straps under the bumps and repair after global routing, on the tile of run T11. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change, in the butterfly, follows from the tile's `rtl` check. Figures name their run and commit.
+The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). The node of run N20, built on the tile of run T11 with scan control trees, straps under the bumps and repair after global routing, is routed to GDS and signed off in part (run SN3): setup misses by 192.8 ps at SS across the row channel (331.2 ps in N19), hold by 141.8 ps at FF, 655 pins break the slew limit at the scan_en tree's root (11,629 in N19), and port skew reaches 111.1 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change, in the butterfly, follows from the tile's `rtl` check. Figures name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -26,11 +26,11 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | tile leakage at TT, before Vt recovery | recorded | 0.178 mW (13.33 mW on the workload) | run ST8 |
 | tile utilization | 58% | 57.5% with taps | run T12, `make figures-utilization` |
 | outline | L, about 2.2:1 | tile 66.096 x 191.97 um, node 895.104 x 406.080 um (2.20:1), die area of the L 298,505.1 um² | runs T10, N19, `scripts/check_floorplan.py` |
-| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -66.9 ps, hold -69.0 ps, 20,499 hold buffers | run N19, 6aa3723 |
-| node global routing | no overflow | 757 overflow in the row channel's east end; setup -326.3 ps, hold -196.4 ps on routed estimates, without repair | run N19, 6aa3723 |
-| node setup and hold, extracted, 5% OCV | met | setup -331.2 ps at SS (566 endpoints), hold -231.7 ps at FF (3,384 endpoints) | run SN2 on N19 |
-| node slew | Liberty and SDC limits | 11,629 pins over at SS, worst 1,937 ns on scan_en | run SN2 |
-| node Vt mix and channels | SLVT at most 32%, RVT at least 30%; channels at most 12 um | SLVT 6.1%, RVT 63.0%, LVT 30.9% of 61,701 cells; widest channel 11.66 um | run N19, `make figures-vt-node figures-channels` |
+| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -45.2 ps, hold -68.9 ps, 20,402 hold buffers | run N20, b6abea4 |
+| node global routing | no overflow | 945 overflow in the row channel's east end; setup -230.1 ps, hold -109.6 ps on routed estimates after repair | run N20, 81fae55 |
+| node setup and hold, extracted, 5% OCV | met | setup -192.8 ps at SS (600 endpoints), hold -141.8 ps at FF (2,202 endpoints) | run SN3 on N20 |
+| node slew | Liberty and SDC limits | 655 pins over at SS, worst 3.26 ns at the scan_en tree's root buffers | run SN3 |
+| node Vt mix and channels | SLVT at most 32%, RVT at least 30%; channels at most 12 um | SLVT 6.7%, RVT 63.4%, LVT 29.9% of 64,467 cells; widest channel 11.66 um | run N20, `make figures-vt-node figures-channels` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass; the 2 bad cases show the stall and CHAIN_CREDIT_ERROR | `make two-node-reset`, 996b5ea |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
 | mutants | 26 of 30, 14 of 20 control | node 26 and 19, tile 27 and 20; the node's pass again on 3b27c9d in CI | signoff mutants, f97349c |
@@ -76,7 +76,7 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off (run SN2 on N19, `runs/node_routing.rst`). Setup misses by 331.2 ps on the row channel's long hub-to-lane operand paths, and hold by up to 231.7 ps where the tiles' delta outputs enter the lanes' return-port registers. The node's scan_en has no buffer tree, since the functional mode holds it constant and repair skips it (11,629 slew pins). The bump feed points lie on no M9 wire of the final database, so the drop was not computed. The node was built on the tile's global-route views, whose LEF differs from the routed tile's in 11 obstruction layers. Global routing leaves 757 overflow where the row channel meets the hub, and routes clean in detail. Leakage of the node at TT is not read out yet.
+- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
 - The tile holds five dangling buffers that repair left (for example `place2141`). Their nets have no load and so no parasitics; flat timing lists them apart.
 - Vt recovery has not run. The tile already meets the mix (SLVT 24.3%, RVT 53.6%); its leakage at TT before recovery is 0.178 mW (run ST8).
 - Sign-off reads the node's die as its bounding box (363,484 um²), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
