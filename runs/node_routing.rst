@@ -283,3 +283,31 @@ clock slew pins (TT)   46                  35
   because the global-route database has no fill cells. The node must be built on
   the routed tile's views, which the tile's 70-minute detailed routing now allows
   in one session.
+
+The full run stopped at about 17 minutes: the machine's memory ran out while two
+flat-timing sessions, the node's scan-shift simulation and the run's DRC windows
+shared it, and the kernel ended the sign-off process (``Out of memory: Killed
+process 19390 (python3) ... anon-rss:17210768kB``). It had printed no verdict for
+ir, drc, lvs, routing, levels, goals or the record. The ir check's analysis had
+finished, with the feed points now on the straps:
+
+::
+
+   Net              : VDD
+   Total power      : 2.95e-01 W
+   Worstcase IR drop: 6.80e-02 V
+   Percentage drop  : 9.71 %
+   Net              : VSS
+   Worstcase IR drop: 1.95e-02 V
+   Percentage drop  : 2.79 %
+
+The average drop is 1.76 mV, so the 68 mV is a local hot spot, not yet located.
+A second run of the remaining checks alone
+(``--only ir,routing,lvs,levels,goals --out build/signoff/sn3_rest``) passed
+``lvs`` (7 of 7 items).
+
+Flat timing across the hierarchy (``make figures-flat-timing``, T11 and N20) now
+runs in all four sessions and misses in each: setup -192.8 ps at SS, and hold
+-116.2, -107.3, -152.4 and -115.7 ps (SS func, SS shift, FF func, FF shift), the
+worst across the tiles where their delta outputs enter the lanes' return-port
+registers.

@@ -34,7 +34,7 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass; the 2 bad cases show the stall and CHAIN_CREDIT_ERROR | `make two-node-reset`, 996b5ea |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
 | mutants | 26 of 30, 14 of 20 control | node 26 and 19, tile 27 and 20; the node's pass again on 3b27c9d in CI | signoff mutants, f97349c |
-| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12) and the node's 17 chains on its placed netlist (run N17) pass | `make scan-sim-tile`, 2cb85d2 |
+| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12); the node's 17 chains of 80 to 7,753 flops on the final netlists of N20 and T11, 0 mismatches | `make scan-sim-tile scan-sim-node`, 7a95c7b |
 | no unknown control output after reset | none | none in 6,502 clk and 526 cfg_clk cycles | `make xprop`, 3b27c9d |
 
 The slot figure runs from the later of a slot's first accepted beat and the previous slot's last merged delta to the slot's last merged delta. In back-to-back traffic the pilot source runs ahead of the engine, and the workload run also prints the time from the first accepted beat, which includes that queueing (`bench_slot_beat0_cycles`, 4,941). The specification, section Cycle budget, explains the difference.
@@ -76,7 +76,7 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
+- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. With the feed points on the straps, the drop is computed: the ir check's analysis read 9.71% worst drop on VDD (average 1.76 mV), a hot spot not yet located, while `lvs` passes. Run SN3 was stopped by the machine's memory before drc, routing, levels, goals and the record gave their verdicts. Flat timing runs and misses (hold -152.4 ps at FF across the tiles). The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
 - The tile holds five dangling buffers that repair left (for example `place2141`). Their nets have no load and so no parasitics; flat timing lists them apart.
 - Vt recovery has not run. The tile already meets the mix (SLVT 24.3%, RVT 53.6%); its leakage at TT before recovery is 0.178 mW (run ST8).
 - Sign-off reads the node's die as its bounding box (363,484 um²), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
