@@ -304,7 +304,15 @@ finished, with the feed points now on the straps:
 The average drop is 1.76 mV, so the 68 mV is a local hot spot, not yet located.
 A second run of the remaining checks alone
 (``--only ir,routing,lvs,levels,goals --out build/signoff/sn3_rest``) passed
-``lvs`` (7 of 7 items).
+``lvs`` (7 of 7 items), and its ir check gave the verdict on the drop:
+
+::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 9.7117 % (at most 2.1), 68 mV at clkbuf_5_12_0_clk_regs (348.516, 195.21)
+           fail drop/VSS: 2.7929 % (at most 2.1), 19.6 mV at g_tile[0].u_tile (35.64, 307.942)
+
+The worst point is a clock buffer in the row channel.
 
 Flat timing across the hierarchy (``make figures-flat-timing``, T11 and N20) now
 runs in all four sessions and misses in each: setup -192.8 ps at SS, and hold

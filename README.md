@@ -76,7 +76,7 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. With the feed points on the straps, the drop is computed: the ir check's analysis read 9.71% worst drop on VDD (average 1.76 mV), a hot spot not yet located, while `lvs` passes. Run SN3 was stopped by the machine's memory before drc, routing, levels, goals and the record gave their verdicts. Flat timing runs and misses (hold -152.4 ps at FF across the tiles). The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
+- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. With the feed points on the straps, the drop is computed: the ir check reads 9.71% worst drop on VDD against 2.1% (68 mV at a clock buffer in the row channel, average 1.76 mV), while `lvs` passes. Run SN3 was stopped by the machine's memory before drc, routing, levels, goals and the record gave their verdicts. Flat timing runs and misses (hold -152.4 ps at FF across the tiles). The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
 - The tile holds five dangling buffers that repair left (for example `place2141`). Their nets have no load and so no parasitics; flat timing lists them apart.
 - Vt recovery has not run. The tile already meets the mix (SLVT 24.3%, RVT 53.6%); its leakage at TT before recovery is 0.178 mW (run ST8).
 - Sign-off reads the node's die as its bounding box (363,484 um²), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
