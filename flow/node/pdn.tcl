@@ -4,6 +4,24 @@ stage_start pdn
 read_db $::env(BUILD_DIR)/2_1_floorplan.odb
 set block [ord::get_db_block]
 
+# The core grid stops at each macro's halo. With the tiles' 1 um placement
+# halo, the M5 straps ended above the first row rail of each channel, whose
+# cells then drew their supply along that rail alone (9.71% at a clock buffer
+# in run SN3). The rows already keep 1 um from the tiles, so the grid is
+# built with a smaller tile halo, and the placement halo is put back after.
+set pdn_halo [ord::microns_to_dbu $::env(NODE_PDN_TILE_HALO)]
+set place_halo [ord::microns_to_dbu $::env(NODE_MACRO_HALO)]
+proc set_tile_halos {margin} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "che_tile"} continue
+    set halo [$inst getHalo]
+    if {$halo ne "NULL" && $halo ne ""} { odb::dbBox_destroy $halo }
+    odb::dbBox_create $inst $margin $margin $margin $margin
+  }
+}
+set_tile_halos $pdn_halo
+
+
 # Connect every supply pin to the one supply
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -19,8 +37,71 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # M6 and M7 straps everywhere, over the tiles too
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+# The drop analysis loads a tile at the middle of each of its M5 supply pins,
+# so the 0.12 um pins would carry a tile's whole current for up to 2.7 um to
+# the nearest M6 strap (8.8 mV of the 24.5 mV seen at the tiles in run SN3).
+# The M6 pattern is laid so that a VDD strap crosses the lower tile row's
+# pins at that middle line; a further strap per net is added in each other
+# tile row whose middle line lies more than 0.45 um from its net's strap.
+# M7 straps every 5.4 um shorten each M6 run and halve each M7 strap's
+# current (M7 carried 10.7 mV of the 24.5 mV; signals use 2% of M7).
+set m6_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double([$block getDbUnitsPerMicron])}]
+set tile_master [[ord::get_db] findMaster che_tile]
+# Middle line of a tile's supply pins, from its lower edge, in um
+proc pin_middle {master net_name} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ne $net_name} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  }
+  error "tile master has no $net_name pin"
+}
+set tile_lines {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  set y0 [expr {[lindex [$inst getLocation] 1] / 1000.0}]
+  foreach net_name {VDD VSS} {
+    set middle [pin_middle $tile_master $net_name]
+    if {[$inst getOrient] in {MX R180}} {
+      set middle [expr {[$tile_master getHeight] / 1000.0 - $middle}]
+    }
+    dict set tile_lines [format %.3f [expr {$y0 + $middle}]] $net_name 1
+  }
+}
+if {[dict size $tile_lines] == 0} { error "no tile supply pins found for the M6 pattern" }
+set lines [lsort -real [dict keys $tile_lines]]
+# The pattern starts with VSS; VDD lies one width plus spacing above it
+set vdd_step [expr {$m6_width + $m6_spacing}]
+set first_vdd [lindex [lsort -real [lmap y $lines {expr {[dict exists $tile_lines $y VDD] ? $y : 1e9}}]] 0]
+set m6_offset [expr {fmod($first_vdd - $core_y0 - $vdd_step, $m6_pitch)}]
+if {$m6_offset < 0} { set m6_offset [expr {$m6_offset + $m6_pitch}] }
+puts [format "M6 pattern offset %.3f um puts VDD on the tile pin line at %.3f um" $m6_offset $first_vdd]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+# Distance from a line to the nearest strap centre of a net in the pattern
+proc strap_distance {y net_name} {
+  set centre0 [expr {$::core_y0 + $::m6_offset + ($net_name eq "VDD" ? $::vdd_step : 0.0)}]
+  set phase [expr {fmod($y - $centre0, $::m6_pitch)}]
+  if {$phase < 0} { set phase [expr {$phase + $::m6_pitch}] }
+  return [expr {min($phase, $::m6_pitch - $phase)}]
+}
+foreach y $lines {
+  foreach net_name [dict keys [dict get $tile_lines $y]] {
+    if {[strap_distance $y $net_name] <= 0.45} continue
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set clearance [expr {[strap_distance $y $other] - $m6_width}]
+    if {$clearance < $m6_spacing} {
+      error [format "extra %s M6 strap at %.3f um would lie %.3f um from a %s strap" $net_name $y $clearance $other]
+    }
+    puts [format "extra %s M6 strap on the tile pin line at %.3f um" $net_name $y]
+    add_pdn_stripe -grid core -layer M6 -nets $net_name -width $m6_width -pitch $m6_pitch \
+      -offset [expr {$y - $core_y0}] -number_of_straps 1
+  }
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts to 45 nm, which the default array breaks
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
@@ -59,6 +140,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+set_tile_halos $place_halo
 
 # Stop on a supply pin without a net, or a grid in pieces
 check_supplies

@@ -30,6 +30,73 @@ foreach control $scan_controls {
 # Place the top logic, weighting nets by slack
 global_placement -timing_driven -density $::env(NODE_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Put repeaters on every load of a tree net that lies further than step um from
+# its driver: each such load gets a line of buffers, one each step um along the
+# Manhattan path, first across and then up or down. Returns the buffers added.
+# Functional mode holds the scan controls constant, so repair_design leaves their
+# nets alone; the port buffer had driven the four root buffers over one wire
+# (3.26 ns of slew at one of them, run SN3).
+proc center_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc repeat_far_loads {net_names master_name step_um prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set step [expr {int($step_um * [$block getDbUnitsPerMicron])}]
+  set queue {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "repeat_far_loads: no net $name"
+    }
+    lappend queue $net
+  }
+  set added 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "repeat_far_loads: net [$net getName] has no driving cell"
+    }
+    lassign [center_of $driver] dx dy
+    foreach load $loads {
+      lassign [center_of $load] lx ly
+      set across [expr {abs($lx - $dx)}]
+      if {$across + abs($ly - $dy) <= $step} continue
+      # The point step along the path from the driver toward the load
+      if {$across >= $step} {
+        set x [expr {$dx + ($lx > $dx ? $step : -$step)}]
+        set y $dy
+      } else {
+        set x $lx
+        set y [expr {$dy + ($ly > $dy ? 1 : -1) * ($step - $across)}]
+      }
+      set name ${prefix}_$added
+      set buffer [odb::dbInst_create $block $master $name]
+      set repeated [odb::dbNet_create $block $name]
+      $load disconnect
+      $load connect $repeated
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $repeated
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      lappend queue $repeated
+    }
+  }
+  return $added
+}
+
 # Build the scan control trees from the placed loads, each driven by a buffer at its port
 set dbu [$block getDbUnitsPerMicron]
 foreach control $scan_controls {
@@ -43,6 +110,15 @@ foreach control $scan_controls {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $control] \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name ${control}_port_buffer -net_name ${control}_tree
+  # Repeat every net of the tree that reaches further than 80 um
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[string match ${control}_tree* [$net getName]]} {
+      lappend tree_nets [$net getName]
+    }
+  }
+  set repeaters [repeat_far_loads $tree_nets BUFx12f_ASAP7_75t_L 80.0 ${control}_repeat]
+  puts "$control: [llength $tree_nets] tree nets, $repeaters repeaters"
 }
 write_checkpoint 3_1_place_gp.odb
 
