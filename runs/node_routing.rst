@@ -319,3 +319,201 @@ runs in all four sessions and misses in each: setup -192.8 ps at SS, and hold
 -116.2, -107.3, -152.4 and -115.7 ps (SS func, SS shift, FF func, FF shift), the
 worst across the tiles where their delta outputs enter the lanes' return-port
 registers.
+
+N21: the node on the routed tile's views, with a new grid and repeated scan controls
+-------------------------------------------------------------------------------------
+
+N21 is the node of commit afb1d75, built on tile run T12's final views (LEF and one
+Liberty per corner, each written in a session of its own) and on the RTL with the
+butterfly change. Three changes go in, each from a cause found in run SN3.
+
+**Row-channel rails without a via.** SN3's 9.71% sat on the first VDD rail of the
+row channel (y = 195.21 um), along 500 um of it. Reading the power grid of N20's
+floorplan database showed why: the core grid's M5 straps stopped 1.6 um above the
+tiles, at the tiles' 1 um halo plus spacing, above that rail, whose cells then drew
+their supply along the 18 nm M1 and M2 rail alone; the channel's top rail (y =
+210.87 um) had the same gap. pdngen reads the halo when a grid is defined, so
+``flow/node/pdn.tcl`` now sets a 0.5 um halo on the tiles ahead of the grids'
+definitions (``NODE_PDN_TILE_HALO``) and puts the 1 um placement halo back after
+``pdngen``; the rows already keep 1 um from the tiles. The straps then run from
+195.187 to 210.893 um, with vias on both edge rails.
+
+**Tiles loaded at their pins' middle.** The drop at the tiles (25 mV, 3.58%, in
+SN3) comes from how the analysis loads a block: the whole of a tile's current
+enters at the middle of each of its twelve M5 VDD pins (y = 98.152 um in the lower
+row), as the currents in SN3's ``ir/VDD.current.csv`` show (about 1.6 mA a pin). Each
+0.12 um pin then carried about 1 mA up to 3.3 um to the nearest M6 strap (8.8 mV), and
+each M7 strap 0.7 mA for 20 um to the M8 straps under the bumps (10.7 mV); these shares are the file's currents
+times each layer's resistance as the check's script sets it. The M6
+pattern is now laid so that a VDD strap crosses the lower row's pin middles, a
+further VDD strap is added on the upper row's (307.928 um), whose VSS strap already
+lies 0.43 um away, and the M7 straps come every 2.7 um in place of 10.8 (signals use
+2% of M7). M7's widest allowed width is 0.544 um, so the straps could not widen. An
+OpenROAD drop analysis of the floorplan database with only the tiles loaded (13.48
+mW each, sources at the bump feed points) read 3.59% on N20's grid, 1.92% with the
+M6 change and M7 at 5.4 um, and 1.19% with M7 at 2.7 um.
+
+**Scan control trees.** ``flow/node/place.tcl`` now puts a line of BUFx12f
+repeaters, one each 80 um, on every load of a scan control tree that lies further
+than 80 um from its driver: 661 on scan_en's 496 tree nets and 292 on scan_mode's
+13. Each far load gets a line of its own, so the first hops of several lines may
+share a place; a tree-aware split would need fewer buffers.
+
+``make node-gds THREADS=12`` on afb1d75 ran every node stage from synthesis:
+
+=================  ====================  ========================  ======================
+stage              N20                   N21                       note
+=================  ====================  ========================  ======================
+placement          +18.3 ps              +18.7 ps                  40,991 cells placed
+clock tree         -45.2 / -68.9 ps      -94.4 / -104.5 ps         setup / hold
+global route       -230.1 / -109.6 ps    -154.2 / -84.2 ps         after repair
+overflow           945                   1,385                     after repair
+detailed route     1 marker (21 iter.)   1 marker (24 iter.)       80 min on 12 threads
+final setup (SS)   -192.8 ps             -246.0 ps                 flow's own extraction
+=================  ====================  ========================  ======================
+
+Setup at the clock tree misses by 94.4 ps on a clock-gate enable in the chain
+merge, whose gate is clocked 220 ps before the launching register (478.8 against
+700.2 ps); 19,060 hold buffers went in there. Routing resources on M7 fell from
+4.91 to 3.18 million with the denser straps, and signals still use 2.8% of M7. The
+overflow rose on M2 (546 before repair), M4 (416) and M6 (541), with at most 3 on
+any edge. The last router marker is again an M4 spacing to the notch's obstruction,
+on net17848 at (536.92, 362.35), at the L's inner corner as in N20.
+
+The worst final path is again a hub register to a far lane's trunk register:
+u_estimate_store.capture_select (clock at 781.1 ps) to
+g_tile[0].u_lane.trunk_opd_new[7] (642.1 ps). Besides the 139 ps of skew, its data
+path takes 797 ps: an AO21x2 drives 41.3 fF with 342 ps of slew (125.3 ps) before
+the first of four repeaters, and each of them adds about 65 ps over some 100 um.
+The broadcast from the hub to the far lanes' trunk registers does not fit one cycle
+at SS as now buffered, even with no skew (-107 ps).
+
+Vt mix of N21 (``make figures-vt-node``): SLVT 6.8%, LVT 29.9%, RVT 63.3% of 67,035
+cells. Widest channel (``make figures-channels``): 11.66 um of 13 in 2 rows.
+
+Where the register tree's skew comes from (N20, and experiment E1)
+-------------------------------------------------------------------
+
+The register tree is balanced at the clock-tree stage on placement estimates. On
+N20, the clock arrival of each lane's trunk registers at SS was read from the
+clock-tree database (placement estimates) and from the final database (its SPEF):
+
+=====  ===================  ==========  ===========
+lanes  after the tree (ps)  final (ps)  growth (ps)
+=====  ===================  ==========  ===========
+0      615.6                718.2       +102.6
+1      632.5                741.0       +108.5
+6      663.1                866.7       +203.6
+7      620.6                724.2       +103.6
+12     625.3                776.9       +151.6
+13     641.6                843.2       +201.6
+15     638.6                714.6       +76.0
+=====  ===================  ==========  ===========
+
+The tree left the trunks within 48 ps of each other; routing added 76 to 204 ps,
+the most in lanes 6 and 13 beside the hub. The hub's registers grew as much: the
+launch of SN3's worst setup path (u_estimate_store.capture_zero) came at 630.6 ps
+after the tree and at 765.3 ps in the final database, and a hub-lane register
+behind a clock gate at 646.7 and 873.2 ps; its leaf buffer alone went from 92 to
+173 ps. The miss of SN3's slack and port skew is this growth's difference between
+the hub and the far lanes, not the tree as built.
+
+Experiment E1 tried to take the difference out after global routing: on N20's
+clock-tree database, route globally, read the arrival at the output of each of the
+1,116 cells that drive registers, and pad each subtree that is early on every leaf
+against the 95th percentile, at its highest such cell, with BUFx2 (18 ps a step);
+then route again and read once more:
+
+======================  ======  ======  ======  ======  ======
+arrival (ps)            min     p05     p50     p95     max
+======================  ======  ======  ======  ======  ======
+routed, before          634.3   645.4   713.6   774.9   801.5
+routed, after 481 pads  739.3   745.4   823.4   855.9   890.1
+======================  ======  ======  ======  ======  ======
+
+The spread from p05 to p95 fell from 130 to 110 ps, but every arrival moved about
+100 ps later, and the second routing moved the leaves by tens of ps against the
+first. One pass on routed estimates does not hold; E1's script is not in the flow.
+
+SN4: sign-off of N21
+--------------------
+
+``signoff run signoff/che_node.toml --record -j 10`` ran beside the flat-timing
+sessions and, at its end, the node's scan simulation; the kernel stopped one
+flat-timing session for memory, and it was run again after. The run took 71
+minutes, and its DRC windows ended last, at 69 minutes. The
+tile's sign-off is run ST8's on the same GDS and RTL, which the ``levels`` check
+reads. It ends:
+
+::
+
+   SIGNOFF FAIL che_node (not signed off): 20 passed; failed: macros, drc, levels, record;
+   open: routing, ir, slack, clocks, electrical, goals
+
+``macros``, ``drc``, ``levels`` and ``record`` fail only because their pending rows
+are still there (``nothing fails under the pending row ...: remove the row``): the
+tile's LEF now matches its layout, the deck finds nothing on 738 of the die's 3,690
+windows, the tile's own run passes on the same GDS and RTL, and 17 figures went to
+``runs/signoff.csv``. Their rows are removed. The rest:
+
+::
+
+   OPEN  routing      fail rules/Metal_Spacing/M4: 1 ... net17848 and obstruction
+   OPEN  ir           fail drop/VDD: 3.2407 % (at most 2.1), 22.7 mV at clk_tile_2_line_1 (559.062, 214.65)
+   OPEN  slack        fail setup/func/SS: -0.24602 ns, u_estimate_store.capture_select$_DFF_P_/QN to
+                      g_tile[0].u_lane.trunk_opd_new[7]$_DFF_P_/D; 1065 of 24674 endpoints miss
+                      fail hold/func/FF: -0.1119 ns, g_tile[13].u_tile/delta_im[16] to
+                      g_tile[13].u_lane.return_port_delta_im[16]$_DFF_P_/D; 1810 of 24684 endpoints miss
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.10367 ns (at most 0.04069); 450 of 551 port registers over
+                      fail slew/func/TT: 120.44 ps (at most 60); 9 of 11284 pins over
+   OPEN  electrical   fail slew/func/SS: 357 pins over; worst clone_1_g_tile[8].u_lane.u_trunk_opd_gate.u_icg/SE
+                      0.9178 ns (at most 0.32), scan_mode_repeat_39/A 0.7591 ns
+   OPEN  goals        fail die_area_um2: 3.6348e+05 (at most 2.9851e+05)
+
+======================  ==================  ==================
+figure                  SN3 (N20)           SN4 (N21)
+======================  ==================  ==================
+setup WNS at SS         -192.8 ps           -246.0 ps
+hold WNS at FF          -141.8 ps           -111.9 ps
+slew pins over at SS    655                 357
+port skew at SS         111.1 ps            103.7 ps
+clock slew pins (TT)    35                  9
+IR drop, VDD            9.71%               3.24%
+IR drop, VSS            2.79%               1.20%
+power (TT workload)     294.5 mW            293.2 mW
+leakage (TT)            not read            0.900 mW
+======================  ==================  ==================
+
+- The drop at the tiles fell from 25 to 8.3 mV (1.19%), as the floorplan analysis
+  had shown. The 3.24% is one rail: the first row above the estimate SRAM at
+  (548.208, 129.6), whose top edge ends at 213.6 um; the core grid's M5 straps stop
+  at that SRAM's 1 um halo, as they had at the tiles'. No other cell drops more
+  than 1.64%. The SRAMs need the smaller halo in the power grid as the tiles now
+  have it.
+- The slew misses now sit behind the scan control repeaters: a tree buffer with
+  many far loads drives the first repeater of each load's line over a wire of its
+  own. The lines need to share their first hops.
+- The leakage before Vt recovery is the power check's leakage figure for the node
+  at TT, with each tile counted by its own run (0.178 mW of leakage in ST8).
+
+``make figures-ir`` (runs ST8 and SN4): VDD 0.286% + 3.241% = 3.527% against 2.5%,
+VSS 0.286% + 1.197% passes. ``make figures-flat-timing`` (T12 and N21) misses in
+all four sessions: SS func setup -246.0 ps and hold -77.0 ps, SS shift hold -77.0
+ps, FF func and shift hold -122.5 ps, the worst hold across the tiles at their
+delta outputs into the lanes' return-port registers.
+
+What follows
+------------
+
+- Give the SRAMs the grid's smaller halo, and let the repeater lines of the scan
+  controls share their first hops.
+- The register tree: its arrivals grow 76 to 204 ps from the clock-tree stage to
+  the routed node, the most beside the hub. A balance on routed estimates needs
+  more than one pass (E1); estimates at the tree that follow the routed clock, or
+  a hub that is less crowded, are the other ways in.
+- The hub's broadcast to the far lanes' trunk registers needs better repeaters
+  (an AO21x2 drives 41 fF before its first) and, if that is not enough, a register
+  stage on the way, which is an RTL change with this run as its reason.
+- Hold at the tiles' delta outputs into the lanes' return-port registers (-111.9
+  ps at FF) and the one router marker at the notch's corner: a repair stage on the
+  routed node's own extraction, as the tile has.

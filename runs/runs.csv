@@ -39,10 +39,13 @@ ST4,2026-12-23,che_tile,3b27c9d,sign-off,,,-9.6,,,,,SLVT swaps incl. 6 clock buf
 ST5,2026-12-23,che_tile,3b27c9d,sign-off,38.6,,-9.6,,,,,SLVT swaps of 11 data cells; setup and slew met; hold -9.6 ps and lvs gds/wires (6 places) after the second write; stopped; not kept
 ST6,2026-12-23,che_tile,3b27c9d,sign-off,-0.4,,3.5,,0,6900,50714,T10 final rebuilt without swaps (bc25350); SIGNOFF OPEN as ST3; record committed
 N19,2026-12-23,che_node,3b27c9d,GDS,-331.2,-44968.8,,757,0,,61701,commit 6aa3723 on T10's global-route views; CTS -66.9/-69.0 with 20499 hold buffers; grt -326.3/-196.4 without repair; 0 markers after 6 iterations in 2 h 14 min
-SN2,2026-12-23,che_node,3b27c9d,sign-off,-331.2,,-231.7,,,,,partial figures; slack and electrical open (11629 slew pins, scan_en without tree); 16 unlisted scan crossings; later checks not reached
+SN2,2026-12-23,che_node,3b27c9d,sign-off,-331.2,,-231.7,,,,,"partial figures; slack and electrical open (11629 slew pins, scan_en without tree); 16 unlisted scan crossings; later checks not reached"
 T11,2026-12-23,che_tile,3b27c9d,GDS,23.3,0.0,9.3,0,0,6907,,commit b6abea4 plus the repair stage; grt +24.3/+10.0; drt 0 markers in 38 min; repair stage 2 slew nets 79 hold buffers then routed again (0 markers)
-ST7,2026-12-23,che_tile,3b27c9d,sign-off,23.3,,9.3,,,6907,,SIGNOFF FAIL only on the listed slack and electrical rows, which are removed; rtl open; IR 0.22%; leakage TT 0.184 mW
+ST7,2026-12-23,che_tile,3b27c9d,sign-off,23.3,,9.3,,,6907,,"SIGNOFF FAIL only on the listed slack and electrical rows, which are removed; rtl open; IR 0.22%; leakage TT 0.184 mW"
 T12,2026-12-24,che_tile,2cb85d2,GDS,24.6,0.0,9.1,0,0,6914,50874,butterfly tails start from x_*; synth 48882 cells; drt 73 min and repair stage 59 min on 6 to 8 threads beside the node; 0 markers
 ST8,2026-12-24,che_tile,2cb85d2,sign-off,24.6,,9.1,,,6914,,SIGNOFF PASS; rtl 7243 of 7243 registers proved; IR 0.29%; leakage TT 0.178 mW; power 13.33 mW
 N20,2026-12-24,che_node,3b27c9d,GDS,-192.8,-24548.4,,945,1,,64467,commit 81fae55 on T11's global-route views; scan control trees; straps under the bumps; CTS -45.2/-68.9; grt repaired -230.1/-109.6; drt 1 marker after 21 iterations in 71 min
 SN3,2026-12-24,che_node,3b27c9d,sign-off,-192.8,,-141.8,,,,,partial figures; slack electrical clocks macros open; crossings now pass; 655 slew pins at the scan_en tree root
+E1,2026-12-24,che_node,3b27c9d,global route,,,,,,,,experiment on N20's clock-tree database: 481 BUFx2 pads against the 95th percentile of the register tree's leaf arrivals on routed estimates; p05 to p95 130 -> 110 ps but every arrival about 100 ps later after routing again; not in the flow
+N21,2026-12-24,che_node,2cb85d2,GDS,-246.0,-55252.8,,1385,1,,67035,afb1d75 on T12's final views; M6 on the tile pin lines and M7 every 2.7 um; 0.5 um tile halo for the grid; scan control repeaters; CTS -94.4/-104.5; grt repaired -154.2/-84.2; drt 1 marker in 80 min on 12 threads
+SN4,2026-12-24,che_node,2cb85d2,sign-off,-246.0,,-111.9,,0,,,SIGNOFF FAIL only on pending rows that now pass (macros drc levels record); open routing (1 M4 marker) ir 3.24% slack clocks electrical goals (tool); leakage TT 0.900 mW; power 293.2 mW

@@ -4,11 +4,11 @@ Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna mas
 
 ![Routed node](runs/pictures/che_node_route.png)
 
-The picture shows the routed node of run N20: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
+The picture shows the routed node of run N21: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
 
 ## Status
 
-The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). The node of run N20, built on the tile of run T11 with scan control trees, straps under the bumps and repair after global routing, is routed to GDS and signed off in part (run SN3): setup misses by 192.8 ps at SS across the row channel (331.2 ps in N19), hold by 141.8 ps at FF, 655 pins break the slew limit at the scan_en tree's root (11,629 in N19), and port skew reaches 111.1 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change, in the butterfly, follows from the tile's `rtl` check. Figures name their run and commit.
+The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). The node of run N21, built on T12's final views with a power grid that reaches the channels' edge rails and meets the tiles' supply pins, is routed to GDS and run through the whole sign-off (run SN4): the tile's views now match its layout (`macros` passes), the drop is 3.24% on one rail beside an SRAM and at most 1.64% elsewhere (9.71% in SN3), 357 pins break the slew limit (655), setup misses by 246.0 ps at SS across the row channel, hold by 111.9 ps at FF, and port skew reaches 103.7 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and one later change, in the butterfly, follows from the tile's `rtl` check. Figures name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -26,11 +26,15 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | tile leakage at TT, before Vt recovery | recorded | 0.178 mW (13.33 mW on the workload) | run ST8 |
 | tile utilization | 58% | 57.5% with taps | run T12, `make figures-utilization` |
 | outline | L, about 2.2:1 | tile 66.096 x 191.97 um, node 895.104 x 406.080 um (2.20:1), die area of the L 298,505.1 um² | runs T10, N19, `scripts/check_floorplan.py` |
-| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -45.2 ps, hold -68.9 ps, 20,402 hold buffers | run N20, b6abea4 |
-| node global routing | no overflow | 945 overflow in the row channel's east end; setup -230.1 ps, hold -109.6 ps on routed estimates after repair | run N20, 81fae55 |
-| node setup and hold, extracted, 5% OCV | met | setup -192.8 ps at SS (600 endpoints), hold -141.8 ps at FF (2,202 endpoints) | run SN3 on N20 |
-| node slew | Liberty and SDC limits | 655 pins over at SS, worst 3.26 ns at the scan_en tree's root buffers | run SN3 |
-| node Vt mix and channels | SLVT at most 32%, RVT at least 30%; channels at most 12 um | SLVT 6.7%, RVT 63.4%, LVT 29.9% of 64,467 cells; widest channel 11.66 um | run N20, `make figures-vt-node figures-channels` |
+| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -94.4 ps, hold -104.5 ps, 19,060 hold buffers | run N21, afb1d75 |
+| node global routing | no overflow | 1,385 overflow (at most 3 on an edge); setup -154.2 ps, hold -84.2 ps on routed estimates after repair | run N21, afb1d75 |
+| node setup and hold, extracted, 5% OCV | met | setup -246.0 ps at SS (1,065 endpoints), hold -111.9 ps at FF (1,810 endpoints) | run SN4 on N21 |
+| node slew | Liberty and SDC limits | 357 pins over at SS, worst 0.918 ns at a clock gate's scan enable behind the scan control repeaters | run SN4 |
+| node static IR drop | 2.1% (the node's share of 2.5%) | VDD 3.24% on one rail above an SRAM, at most 1.64% elsewhere; VSS 1.20% | run SN4 on N21 |
+| node port skew and clock slew | 40.7 ps; 60 ps at TT | 103.7 ps at SS; 9 clock pins over, worst 120.4 ps | run SN4 |
+| node DRC, LVS, tile view | clean | deck clean on 738 of 3,690 windows; lvs passes; one router marker (M4 spacing at the notch's corner); the tile's LEF matches its layout | run SN4 |
+| node leakage at TT, before Vt recovery | recorded | 0.900 mW (293.2 mW on the workload, tiles counted by their own run) | run SN4 |
+| node Vt mix and channels | SLVT at most 32%, RVT at least 30%; channels at most 12 um | SLVT 6.8%, RVT 63.3%, LVT 29.9% of 67,035 cells; widest channel 11.66 um | run N21, `make figures-vt-node figures-channels` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass; the 2 bad cases show the stall and CHAIN_CREDIT_ERROR | `make two-node-reset`, 996b5ea |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
 | mutants | 26 of 30, 14 of 20 control | node 26 and 19, tile 27 and 20; the node's pass again on 3b27c9d in CI | signoff mutants, f97349c |
@@ -76,9 +80,9 @@ The project needs these installed tools: Yosys with `read_slang`, OpenROAD, Open
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off (run SN3 on N20, `runs/node_routing.rst`). Setup misses by 192.8 ps at SS on the row channel's long hub-to-lane operand paths, and hold by up to 141.8 ps at FF, on scan inputs behind the tiles' scan outputs and where the tiles' delta outputs enter the lanes' return-port registers. The tiles' clock lines reach the far tiles up to 175 ps late once routed, and need a faster build. The scan_en tree reaches every flip-flop, but its port buffer drives the four root buffers over one wire (655 slew pins, against 11,629 in SN2). Port skew reaches 111.1 ps against 40.7 ps, and 35 clock pins exceed the 60 ps clock slew at TT. With the feed points on the straps, the drop is computed: the ir check reads 9.71% worst drop on VDD against 2.1% (68 mV at a clock buffer in the row channel, average 1.76 mV), while `lvs` passes. Run SN3 was stopped by the machine's memory before drc, routing, levels, goals and the record gave their verdicts. Flat timing runs and misses (hold -152.4 ps at FF across the tiles). The node was built on the tile's global-route views, whose obstructions end where the placed cells do, so its tile LEF differs from the routed tile's. Global routing leaves 945 overflow where the row channel meets the hub, and detailed routing leaves one M4 spacing marker.
+- The node is not signed off (run SN4 on N21, `runs/node_routing.rst`). Setup misses by 246.0 ps at SS where the hub broadcasts to the far lanes' trunk registers: the hub's clock arrives 139 ps after lane 0's, and the repeated path alone takes 797 ps. Routing adds 76 to 204 ps to the register tree's arrivals from the clock-tree stage, the most beside the hub, so port skew reaches 103.7 ps against 40.7 ps; one pass of padding on routed estimates (experiment E1) did not hold. Hold misses by up to 111.9 ps at FF where the tiles' delta outputs enter the lanes' return-port registers, and chain_out_delta misses its output hold by 8.5 ps. 357 pins break the slew limit behind the scan control repeaters, whose lines do not share their first hops. The drop is 3.24% on VDD on the one rail above the estimate SRAM, whose halo still stops the grid's M5 straps short of it; elsewhere it is at most 1.64% (1.19% at the tiles). Detailed routing leaves one M4 spacing marker at the L's inner corner. The DRC deck finds nothing on 738 of 3,690 windows, and lvs, levels and macros pass. Flat timing runs and misses in all four sessions (hold -122.5 ps at FF across the tiles), and the IR split reads 3.527% on VDD against 2.5%.
 - The tile holds five dangling buffers that repair left (for example `place2141`). Their nets have no load and so no parasitics; flat timing lists them apart.
-- Vt recovery has not run. The tile already meets the mix (SLVT 24.3%, RVT 53.6%); its leakage at TT before recovery is 0.178 mW (run ST8).
-- Sign-off reads the node's die as its bounding box (363,484 um²), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
+- Vt recovery has not run, since the node's timing is not closed. Both levels already meet the mix (tile SLVT 24.3%, RVT 53.6%; node SLVT 6.8%, RVT 63.3%); leakage at TT before recovery is 0.178 mW for the tile (run ST8) and 0.900 mW for the node (run SN4).
+- Sign-off reads the node's die as its bounding box (363,484 um², again in run SN4), while the die is an L of 298,505.1 um², which is the goal; `scripts/check_floorplan.py` checks the L's own area in CI.
 - A chain reset whose release skew exceeds CREDIT_WAIT loses credits without a flag when the downstream node is released first (two-node bench, interface specification, section Core reset of a chain).
 - Remaining mutant survivors: four in the node and three in the tile, listed in the sign-off reports; none of the node's changes an output in a zero-delay simulation except possibly one multiplier-tree bit.
