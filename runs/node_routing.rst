@@ -454,7 +454,10 @@ reads. It ends:
 are still there (``nothing fails under the pending row ...: remove the row``): the
 tile's LEF now matches its layout, the deck finds nothing on 738 of the die's 3,690
 windows, the tile's own run passes on the same GDS and RTL, and 17 figures went to
-``runs/signoff.csv``. Their rows are removed. The rest:
+``runs/signoff.csv``. Their rows are removed, and
+``signoff run signoff/che_node.toml --only macros,levels --out build/signoff/sn4_rows``
+on the same N21 then printed ``PASS  macros  15 of 15 items passed`` and
+``PASS  levels  1 of 1 items passed``. The rest:
 
 ::
 
@@ -496,6 +499,8 @@ leakage (TT)            not read            0.900 mW
 - The leakage before Vt recovery is the power check's leakage figure for the node
   at TT, with each tile counted by its own run (0.178 mW of leakage in ST8).
 
+``make scan-sim-node`` on the final netlists of N21 and T12 shifts through all 17
+chains (80 to 7,753 flops, 4,364 bits checked, 0 mismatches, 57 minutes).
 ``make figures-ir`` (runs ST8 and SN4): VDD 0.286% + 3.241% = 3.527% against 2.5%,
 VSS 0.286% + 1.197% passes. ``make figures-flat-timing`` (T12 and N21) misses in
 all four sessions: SS func setup -246.0 ps and hold -77.0 ps, SS shift hold -77.0

@@ -38,7 +38,7 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass; the 2 bad cases show the stall and CHAIN_CREDIT_ERROR | `make two-node-reset`, 996b5ea |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
 | mutants | 26 of 30, 14 of 20 control | node 26 and 19, tile 27 and 20; the node's pass again on 3b27c9d in CI | signoff mutants, f97349c |
-| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12); the node's 17 chains of 80 to 7,753 flops on the final netlists of N20 and T11, 0 mismatches | `make scan-sim-tile scan-sim-node`, 7a95c7b |
+| scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12); the node's 17 chains of 80 to 7,753 flops on the final netlists of N21 and T12, 4,364 bits checked, 0 mismatches | `make scan-sim-tile scan-sim-node`, 5b33552 |
 | no unknown control output after reset | none | none in 6,502 clk and 526 cfg_clk cycles | `make xprop`, 3b27c9d |
 
 The slot figure runs from the later of a slot's first accepted beat and the previous slot's last merged delta to the slot's last merged delta. In back-to-back traffic the pilot source runs ahead of the engine, and the workload run also prints the time from the first accepted beat, which includes that queueing (`bench_slot_beat0_cycles`, 4,941). The specification, section Cycle budget, explains the difference.
