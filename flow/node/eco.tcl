@@ -5,6 +5,7 @@ source flow/common/route.tcl
 source flow/common/names.tcl
 source $::env(NODE_FLOW)/clock_lines.tcl
 source $::env(NODE_FLOW)/corners.tcl
+source $::env(NODE_FLOW)/capacity.tcl
 stage_start 5_3_eco
 set build $::env(BUILD_DIR)
 
@@ -65,6 +66,8 @@ foreach net [$block getNets] {
 
 # Repair slew, then setup, then hold past the margin
 # Nets that repair changes keep no parasitics until the next extraction (EST-0027).
+# The same M6 capacity as global routing, for the incremental routing
+restore_tile_upper_capacity $::env(ROUTE_UPPER_ADJUSTMENT)
 global_route -start_incremental
 set repair_clock [clock seconds]
 # Lift the scan controls' case analysis while repairing slew, since sign-off judges
@@ -95,7 +98,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The new and resized cells keep one site free on each side: in run N32 the ECO
+# route stopped on flip-flops' scan enable pins that had lost every access point
+# to a new cell placed against them (DRT-1231, in the chain merge and lane 13).
+set padded {}
+foreach inst [$block getInsts] {
+  if {![dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [[$inst getMaster] getType] eq "CORE"} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
+  }
+}
+puts "5_3_eco: [llength $padded] cells to legalize with a site free on each side"
 detailed_placement -max_displacement {1500 400}
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }

@@ -4,6 +4,7 @@ source $::env(NODE_FLOW)/read_views.tcl
 source flow/common/route.tcl
 source $::env(NODE_FLOW)/clock_lines.tcl
 source $::env(NODE_FLOW)/clock_routes.tcl
+source $::env(NODE_FLOW)/capacity.tcl
 stage_start 5_1_grt
 
 read_db $::env(BUILD_DIR)/4_1_clocks.odb
@@ -47,6 +48,8 @@ set_global_routing_layer_adjustment M2-$::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUS
 # router already counts as blockage, and no pins need room for access there. Run
 # N28 overflowed on M6 within 25 um of the row channel with free tracks beyond.
 set_global_routing_layer_adjustment M6-$::env(NODE_TOP_LAYER) $::env(ROUTE_UPPER_ADJUSTMENT)
+# Give M6 back the tracks over the tiles that the router's transition-layer rule takes
+restore_tile_upper_capacity $::env(ROUTE_UPPER_ADJUSTMENT)
 pin_access
 route_node_globally 5_1_congestion
 # NODE_GRT_REPAIR = 0 keeps the clock tree's repair and routes once: setup repair on
