@@ -26,8 +26,7 @@
 # regions therefore stop short of the rows where the M6 power straps or the
 # held clock wiring leave a cell at the region's border with 2 free tracks or
 # less, of the notch and of the die's last row and column, which keep the
-# doubled capacity. Cells on a tile's edge count as outside and may end up at a
-# quarter of their capacity.
+# doubled capacity.
 
 # Halve M6 in the routing cells [x0, x1) x [y0, y1), the region kept off the cell edges
 proc halve_cells {origin cell_um x0 x1 y0 y1} {
@@ -111,8 +110,8 @@ proc restore_tile_upper_capacity {adjustment} {
   }
   set width [$tile_master getWidth]
   set height [$tile_master getHeight]
-  # Cells kept out of the regions, as [x0, x1) x [y0, y1) ranges: inside each
-  # tile's obstruction (rounded inwards) and under any M6 blockage (rounded outwards)
+  # Cells kept out of the regions, as [x0, x1) x [y0, y1) ranges: those that the
+  # router halves over each tile, and those under any M6 blockage (rounded outwards)
   set kept {}
   set tiles 0
   foreach inst [$block getInsts] {
@@ -129,10 +128,12 @@ proc restore_tile_upper_capacity {adjustment} {
     if {$orient in {MX R180}} {
       lassign [list [expr {$height - $oy1}] [expr {$height - $oy0}]] oy0 oy1
     }
+    # The router halves the cells from the one holding the obstruction's lower
+    # left corner up to, not including, the one holding its upper right corner
     lappend kept [list \
-      [expr {int(ceil(([$box xMin] + $ox0 - $dx0) / double($gcell)))}] \
+      [expr {int(floor(([$box xMin] + $ox0 - $dx0) / double($gcell)))}] \
       [expr {int(floor(([$box xMin] + $ox1 - $dx0) / double($gcell)))}] \
-      [expr {int(ceil(([$box yMin] + $oy0 - $dy0) / double($gcell)))}] \
+      [expr {int(floor(([$box yMin] + $oy0 - $dy0) / double($gcell)))}] \
       [expr {int(floor(([$box yMin] + $oy1 - $dy0) / double($gcell)))}]]
     incr tiles
   }

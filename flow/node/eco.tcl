@@ -151,7 +151,8 @@ puts [format "5_3_eco: %d cells new, %d resized or moved; %d nets to route again
   $new_cells [expr {[llength $changed_cells] - $new_cells}] [dict size $touched]]
 
 # Route the changed nets globally, then drop their old wires
-global_route -end_incremental -congestion_report_file [congestion_report 5_3_congestion]
+# Congestion left here goes to the detailed router, as at global routing
+global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report 5_3_congestion]
 check_placement -verbose
 check_macros
 connect_supplies
