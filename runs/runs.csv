@@ -90,3 +90,5 @@ N33,2026-12-25,che_node,b4f7931,clock tree,-9.0,-21.4,4.9,,,,,"N32's placement; 
 N33,2026-12-25,che_node,b4f7931,global route,8.7,0.0,-61.3,3036,,,,"units and tiles trimmed on the routed clock: unit registers 695 to 748 ps; M6 1,242; not routed in detail"
 N32,2026-12-25,che_node,b4f7931,repair,-418.5,-73922.4,10.3,,,,,"on the routed extraction, before the ECO route; 3,456 new cells; the ECO route stopped twice on DRT-1231 (scan enable pins beside new cells), run stopped, no database"
 N34,2026-12-25,che_node,b4f7931,clock routing,,,,,0,,,"N33's clock tree; only the 1,163 of 1,350 clock nets that the trim changed routed again; line ends 410.8 to 441.2 ps, unit registers 692 to 744 ps"
+N34,2026-12-25,che_node,b4f7931,global route,,,,2752,,,,"old M6 capacity over the tiles (3 of 8 tracks); wirelength 1,678,342 um; stopped after its congestion report when its script changed, no database"
+N35,2026-12-25,che_node,b4f7931,global route,18.9,0.0,-61.6,1542,,,,"N34's clock stage; M6 over the tiles given back its tracks (7742503); wirelength 1,349,296 um; 1,110 of the overflow on strap rows over the tiles"

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# Picture of global routing demand on one layer, from scripts/guide_density.tcl
+# Usage: guide_picture.py BINS PNG WIDTH TRACKS
+# TRACKS: the layer's tracks in one bin, which the colour scale reaches at red
+
+import sys
+
+from layout_picture import write_png
+
+
+def main():
+    if len(sys.argv) != 5:
+        print("guide_picture: FAIL, usage: guide_picture.py BINS PNG WIDTH TRACKS")
+        return 2
+    bins_path, png_path, width, tracks = sys.argv[1], sys.argv[2], int(sys.argv[3]), float(sys.argv[4])
+    outline, macros, bins = None, [], []
+    with open(bins_path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "outline":
+                values = [float(v) for v in fields[1:]]
+                outline = list(zip(values[0::2], values[1::2]))
+            elif fields[0] == "macro":
+                macros.append([float(v) for v in fields[1:5]])
+            elif fields[0] == "bin":
+                bins.append([float(v) for v in fields[1:6]])
+            else:
+                print(f"guide_picture: FAIL, unknown line: {line.strip()}")
+                return 1
+    if not outline or not bins:
+        print(f"guide_picture: FAIL, no outline or no bins in {bins_path}")
+        return 1
+    x_min = min(x for x, _ in outline)
+    y_min = min(y for _, y in outline)
+    x_max = max(x for x, _ in outline)
+    y_max = max(y for _, y in outline)
+    scale = (width - 1) / (x_max - x_min)
+    height = int((y_max - y_min) * scale) + 1
+    pixels = bytearray([255]) * (width * height * 3)
+
+    def fill(x0, y0, x1, y1, color):
+        left = max(0, int((x0 - x_min) * scale))
+        right = min(width - 1, max(left, int((x1 - x_min) * scale)))
+        top = max(0, int((y_max - y1) * scale))
+        bottom = min(height - 1, max(top, int((y_max - y0) * scale)))
+        for y in range(top, bottom + 1):
+            start = (y * width + left) * 3
+            pixels[start:start + (right - left + 1) * 3] = bytes(color) * (right - left + 1)
+
+    # Macros in light grey, then each bin from white (no demand) through yellow to red (all tracks)
+    for x0, y0, x1, y1 in macros:
+        fill(x0, y0, x1, y1, (225, 225, 232))
+    for x0, y0, x1, y1, demand in bins:
+        share = min(1.0, demand / tracks)
+        if share < 0.5:
+            color = (255, 255, int(255 * (1 - 2 * share)))
+        else:
+            color = (255, int(255 * (2 - 2 * share)), 0)
+        fill(x0, y0, x1, y1, color)
+    for x0, y0, x1, y1 in macros:
+        fill(x0, y0, x1, y0, (0, 0, 0))
+        fill(x0, y1, x1, y1, (0, 0, 0))
+        fill(x0, y0, x0, y1, (0, 0, 0))
+        fill(x1, y0, x1, y1, (0, 0, 0))
+    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
+        fill(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), (0, 0, 0))
+    write_png(png_path, width, height, pixels)
+    print(f"guide_picture: wrote {png_path} ({width} x {height})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
