@@ -5,7 +5,7 @@
 
 import sys
 
-from layout_picture import write_png
+from layout_picture import Canvas
 
 
 def main():
@@ -30,22 +30,8 @@ def main():
     if not outline or not bins:
         print(f"guide_picture: FAIL, no outline or no bins in {bins_path}")
         return 1
-    x_min = min(x for x, _ in outline)
-    y_min = min(y for _, y in outline)
-    x_max = max(x for x, _ in outline)
-    y_max = max(y for _, y in outline)
-    scale = (width - 1) / (x_max - x_min)
-    height = int((y_max - y_min) * scale) + 1
-    pixels = bytearray([255]) * (width * height * 3)
-
-    def fill(x0, y0, x1, y1, color):
-        left = max(0, int((x0 - x_min) * scale))
-        right = min(width - 1, max(left, int((x1 - x_min) * scale)))
-        top = max(0, int((y_max - y1) * scale))
-        bottom = min(height - 1, max(top, int((y_max - y0) * scale)))
-        for y in range(top, bottom + 1):
-            start = (y * width + left) * 3
-            pixels[start:start + (right - left + 1) * 3] = bytes(color) * (right - left + 1)
+    canvas = Canvas(outline, width)
+    fill = canvas.fill
 
     # Macros in light grey, then each bin from white (no demand) through yellow to red (all tracks)
     for x0, y0, x1, y1 in macros:
@@ -57,15 +43,11 @@ def main():
         else:
             color = (255, int(255 * (2 - 2 * share)), 0)
         fill(x0, y0, x1, y1, color)
-    for x0, y0, x1, y1 in macros:
-        fill(x0, y0, x1, y0, (0, 0, 0))
-        fill(x0, y1, x1, y1, (0, 0, 0))
-        fill(x0, y0, x0, y1, (0, 0, 0))
-        fill(x1, y0, x1, y1, (0, 0, 0))
-    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
-        fill(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), (0, 0, 0))
-    write_png(png_path, width, height, pixels)
-    print(f"guide_picture: wrote {png_path} ({width} x {height})")
+    for box in macros:
+        canvas.frame(*box, (0, 0, 0))
+    canvas.draw_outline((0, 0, 0))
+    canvas.write(png_path)
+    print(f"guide_picture: wrote {png_path} ({width} x {canvas.height})")
     return 0
 
 

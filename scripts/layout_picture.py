@@ -28,6 +28,44 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
+class Canvas:
+    """A picture of the outline's bounding box, drawn in microns"""
+
+    def __init__(self, outline, width):
+        self.outline = outline
+        self.x_min = min(x for x, _ in outline)
+        self.y_max = max(y for _, y in outline)
+        x_max = max(x for x, _ in outline)
+        y_min = min(y for _, y in outline)
+        self.width = width
+        self.scale = (width - 1) / (x_max - self.x_min)
+        self.height = int((self.y_max - y_min) * self.scale) + 1
+        self.pixels = bytearray([255]) * (width * self.height * 3)
+
+    def fill(self, x0, y0, x1, y1, color):
+        left = max(0, int((x0 - self.x_min) * self.scale))
+        right = min(self.width - 1, max(left, int((x1 - self.x_min) * self.scale)))
+        top = max(0, int((self.y_max - y1) * self.scale))
+        bottom = min(self.height - 1, max(top, int((self.y_max - y0) * self.scale)))
+        for y in range(top, bottom + 1):
+            start = (y * self.width + left) * 3
+            self.pixels[start:start + (right - left + 1) * 3] = bytes(color) * (right - left + 1)
+
+    def frame(self, x0, y0, x1, y1, color):
+        self.fill(x0, y0, x1, y0, color)
+        self.fill(x0, y1, x1, y1, color)
+        self.fill(x0, y0, x0, y1, color)
+        self.fill(x1, y0, x1, y1, color)
+
+    def draw_outline(self, color):
+        points = self.outline
+        for (xa, ya), (xb, yb) in zip(points, points[1:] + points[:1]):
+            self.fill(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), color)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def main():
     if len(sys.argv) != 4:
         print("layout_picture: FAIL, usage: layout_picture.py BOXES PNG WIDTH")
@@ -49,23 +87,8 @@ def main():
         print(f"layout_picture: FAIL, no outline or no cells in {boxes_path}")
         return 1
 
-    # Scale the outline's bounding box to the picture
-    x_min = min(x for x, _ in outline)
-    y_min = min(y for _, y in outline)
-    x_max = max(x for x, _ in outline)
-    y_max = max(y for _, y in outline)
-    scale = (width - 1) / (x_max - x_min)
-    height = int((y_max - y_min) * scale) + 1
-    pixels = bytearray([255]) * (width * height * 3)
-
-    def fill(x0, y0, x1, y1, color):
-        left = max(0, int((x0 - x_min) * scale))
-        right = min(width - 1, max(left, int((x1 - x_min) * scale)))
-        top = max(0, int((y_max - y1) * scale))
-        bottom = min(height - 1, max(top, int((y_max - y0) * scale)))
-        for y in range(top, bottom + 1):
-            start = (y * width + left) * 3
-            pixels[start:start + (right - left + 1) * 3] = bytes(color) * (right - left + 1)
+    canvas = Canvas(outline, width)
+    fill = canvas.fill
 
     # Draw macros first, cells and held clock wiring over them, then the outline
     for kind in ["macro", "logic", "buffer", "flop", "gate", "clock"]:
@@ -73,15 +96,10 @@ def main():
             if box[0] == kind:
                 fill(*box[1:], COLORS[kind])
                 if kind == "macro":
-                    fill(box[1], box[2], box[3], box[2], COLORS["outline"])
-                    fill(box[1], box[4], box[3], box[4], COLORS["outline"])
-                    fill(box[1], box[2], box[1], box[4], COLORS["outline"])
-                    fill(box[3], box[2], box[3], box[4], COLORS["outline"])
-    for (xa, ya), (xb, yb) in zip(outline, outline[1:] + outline[:1]):
-        fill(min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb), COLORS["outline"])
-
-    write_png(png_path, width, height, pixels)
-    print(f"layout_picture: wrote {png_path} ({width} x {height})")
+                    canvas.frame(*box[1:], COLORS["outline"])
+    canvas.draw_outline(COLORS["outline"])
+    canvas.write(png_path)
+    print(f"layout_picture: wrote {png_path} ({width} x {canvas.height})")
     return 0
 
 
