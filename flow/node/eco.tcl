@@ -6,6 +6,7 @@ source flow/common/names.tcl
 source $::env(NODE_FLOW)/clock_lines.tcl
 source $::env(NODE_FLOW)/corners.tcl
 source $::env(NODE_FLOW)/capacity.tcl
+source $::env(NODE_FLOW)/shift_hold.tcl
 stage_start 5_3_eco
 set build $::env(BUILD_DIR)
 
@@ -81,7 +82,10 @@ set repair_clock [clock seconds]
 repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 4
 puts "5_3_eco: setup repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
+# Repair hold of both modes: the shift mode's resets and scan paths as well (shift_hold.tcl)
+shift_hold_view
 repair_timing -hold -hold_margin $::env(NODE_HOLD_MARGIN) -max_buffer_percent 15
+functional_view
 puts "5_3_eco: hold repair took [expr {[clock seconds] - $repair_clock}] s"
 report_corners 5_3_eco repaired
 
