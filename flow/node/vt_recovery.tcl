@@ -74,12 +74,26 @@ while {[llength $clock_nets]} {
   set clock_nets $next
 }
 set clock_count [dict size $keep]
+# The registers keep their flavor too. Their clock pins load the tree, so a flavor
+# moves the clock arrivals and with them the mean arrival at the registers that the
+# port budgets count from, which this session reads once from the SDC and cannot
+# follow: on N32's routed database the stage's trial swapped 327 flip-flops, and
+# the shift mode's hold at u_core_reset_sync.stage1 from rst_n fell by 2.1 ps
+# with no swap on its path, which failed the check after the recovery.
+set registers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![dict exists $keep [$inst getName]]} {
+    dict set keep [$inst getName] 1
+    incr registers
+  }
+}
+set held [dict size $keep]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     dict set keep [$inst getName] 1
   }
 }
-puts "5_4_vt: $clock_count cells of the clock network and [expr {[dict size $keep] - $clock_count}] more dont_touch cells keep their flavor"
+puts "5_4_vt: $clock_count cells of the clock network, $registers registers and [expr {[dict size $keep] - $held}] more dont_touch cells keep their flavor"
 
 # Keep every cell that drives a pin slewing over the ceiling, and the drivers of its inputs
 # The node's worst pin had 2.5 ps of slew slack on N25's clock-tree database, at the
