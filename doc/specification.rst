@@ -944,7 +944,7 @@ Layers
 About 1,300 signal nets cross the hub's west edge, and all of them end at the
 lanes' registers in the row channel. Over the tiles only M6 carries their
 horizontal wire: 8 tracks in each 0.57 um routing cell, of which the M6 straps
-take about one, so the lower tile row alone offers about 2,600 tracks beside
+take about one, so the lower tile row alone offers about 2,400 tracks beside
 the hub's west edge, twice the buses' demand, and the upper row as many. Global
 routing's rule for transition layers halves M6 over every tile, since the tile
 obstructs M5 and the kit's M6 via landing is long; no signal via goes down into
