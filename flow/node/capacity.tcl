@@ -18,65 +18,93 @@
 # layer's capacity, everywhere at once. So M6 takes a layer adjustment that
 # doubles what the halving left and derates it by the flow's own M6
 # adjustment, and the routing cells outside the tiles take region adjustments
-# of one half, which bring them back to their plain derated capacity. The
-# router treats the first and last row and column of a region by a fixed count
-# of tracks rather than by half (about 1.5 times too high), so each region's
-# border rows and columns are halved once more, and a cell left at no capacity
-# must never lie on a region's border, where that count would underflow. The
-# regions therefore stop short of the rows where the M6 power straps or the
-# held clock wiring leave a cell at the region's border with 2 free tracks or
-# less, of the notch and of the die's last row and column, which keep the
-# doubled capacity.
+# that halve them again, back to their plain derated capacity. The router
+# treats the first and last row and column of a region by a fixed count of
+# tracks rather than by half, and that count underflows on a cell with no
+# capacity left, so the cells outside the tiles are halved in blocks of at most
+# 16 x 16 cells whose borders hold no cell with 2 free tracks or less under the
+# M6 power straps and the held clock wiring; a block with such a border is cut
+# into quarters, and what stays under 3 cells keeps the doubled capacity, as do
+# the notch and the die's last row and column. In run N35 the first version of
+# this script, with one region for each band of rows, left the row channel out
+# whole, since the held clock wiring blocks a cell somewhere in each of its
+# rows: global routing then took the channel's M6 at nearly twice its tracks
+# and the detailed router's markers piled up there.
 
-# Halve M6 in the routing cells [x0, x1) x [y0, y1), the region kept off the cell edges
-proc halve_cells {origin cell_um x0 x1 y0 y1} {
+# Adjust M6 in the routing cells [x0, x1) x [y0, y1), the region kept off the cell edges
+proc adjust_cells {origin cell_um adjustment x0 x1 y0 y1} {
   lassign $origin die_x die_y
   set margin [expr {0.05 * $cell_um}]
   set region [list [expr {$die_x + $x0 * $cell_um + $margin}] [expr {$die_y + $y0 * $cell_um + $margin}] \
     [expr {$die_x + $x1 * $cell_um - $margin}] [expr {$die_y + $y1 * $cell_um - $margin}]]
-  set_global_routing_region_adjustment $region -layer M6 -adjustment 0.5
+  set_global_routing_region_adjustment $region -layer M6 -adjustment $adjustment
 }
 
-# Whether a row holds a cell in columns [x0, x1) with 2 free tracks or less
-# taken: row -> {first_column last_column tracks} intervals; full: tracks in a cell
-proc row_blocked {taken full r x0 x1} {
-  if {![dict exists $taken $r]} {
+# Halve a block of at least 3 x 3 cells
+# The router halves the block's inner cells and takes 2.5 tracks from its border
+# cells (half of the 5 tracks in half a cell); a pass of adjustment 0 over each
+# border row and column takes 5 more, which brings a border cell from 15 to 7
+# tracks like an inner one. The column passes leave out the corner cells, which
+# the row passes have taken.
+proc halve_block {origin cell_um x0 x1 y0 y1} {
+  adjust_cells $origin $cell_um 0.5 $x0 $x1 $y0 $y1
+  adjust_cells $origin $cell_um 0 $x0 $x1 $y0 [expr {$y0 + 1}]
+  adjust_cells $origin $cell_um 0 $x0 $x1 [expr {$y1 - 1}] $y1
+  adjust_cells $origin $cell_um 0 $x0 [expr {$x0 + 1}] [expr {$y0 + 1}] [expr {$y1 - 1}]
+  adjust_cells $origin $cell_um 0 [expr {$x1 - 1}] $x1 [expr {$y0 + 1}] [expr {$y1 - 1}]
+}
+
+# Whether any cell of row r in columns [x0, x1) is blocked
+# blocked: row -> {first_column last_column} ranges of cells with 2 free tracks or less
+proc cells_blocked {blocked r x0 x1} {
+  if {![dict exists $blocked $r]} {
     return 0
   }
-  set events {}
-  foreach interval [dict get $taken $r] {
-    lassign $interval c0 c1 tracks
-    if {$c1 < $x0 || $c0 >= $x1} continue
-    lappend events [list [expr {max($c0, $x0)}] $tracks] [list [expr {min($c1, $x1 - 1) + 1}] [expr {-$tracks}]]
-  }
-  set sum 0
-  set last ""
-  foreach event [lsort -integer -index 0 $events] {
-    lassign $event c delta
-    if {$last ne "" && $c != $last && $full - $sum <= 2} {
+  foreach range [dict get $blocked $r] {
+    lassign $range c0 c1
+    if {$c1 >= $x0 && $c0 < $x1} {
       return 1
     }
-    incr sum $delta
-    set last $c
   }
   return 0
 }
 
-# Halve a region and once more its border rows and columns
-proc halve_region {origin cell_um x0 x1 y0 y1} {
-  halve_cells $origin $cell_um $x0 $x1 $y0 $y1
-  if {$y1 - $y0 > 2} {
-    halve_cells $origin $cell_um $x0 $x1 $y0 [expr {$y0 + 1}]
-    halve_cells $origin $cell_um $x0 $x1 [expr {$y1 - 1}] $y1
+# Whether a block's border holds a blocked cell
+proc border_blocked {blocked x0 x1 y0 y1} {
+  if {[cells_blocked $blocked $y0 $x0 $x1] || [cells_blocked $blocked [expr {$y1 - 1}] $x0 $x1]} {
+    return 1
   }
-  if {$x1 - $x0 > 2} {
-    halve_cells $origin $cell_um $x0 [expr {$x0 + 1}] $y0 $y1
-    halve_cells $origin $cell_um [expr {$x1 - 1}] $x1 $y0 $y1
+  for {set r $y0} {$r < $y1} {incr r} {
+    if {[cells_blocked $blocked $r $x0 [expr {$x0 + 1}]] || [cells_blocked $blocked $r [expr {$x1 - 1}] $x1]} {
+      return 1
+    }
   }
-  # A region two cells wide or tall or less is all border
-  if {$y1 - $y0 <= 2 || $x1 - $x0 <= 2} {
-    halve_cells $origin $cell_um $x0 $x1 $y0 $y1
+  return 0
+}
+
+# Halve a block whose border is clear, or else its quarters; return the blocks halved
+proc place_block {origin cell_um blocked x0 x1 y0 y1} {
+  if {$x1 - $x0 < 3 || $y1 - $y0 < 3} {
+    return 0
   }
+  if {![border_blocked $blocked $x0 $x1 $y0 $y1]} {
+    halve_block $origin $cell_um $x0 $x1 $y0 $y1
+    return 1
+  }
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  if {$x1 - $x0 >= 6} { set xs [list $x0 [expr {($x0 + $x1) / 2}] $x1] }
+  if {$y1 - $y0 >= 6} { set ys [list $y0 [expr {($y0 + $y1) / 2}] $y1] }
+  if {[llength $xs] == 2 && [llength $ys] == 2} {
+    return 0
+  }
+  set count 0
+  foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+    foreach c [lrange $ys 0 end-1] d [lrange $ys 1 end] {
+      incr count [place_block $origin $cell_um $blocked $a $b $c $d]
+    }
+  }
+  return $count
 }
 
 # Set M6's layer adjustment and the region adjustments outside the tiles
@@ -214,40 +242,52 @@ proc restore_tile_upper_capacity {adjustment} {
       lappend regions [list $x $columns $low $high]
     }
   }
-  # Cut each region into runs of rows whose border cells can all be halved: no
-  # strap row, no blocked cell in its first or last column, and no blocked cell
-  # in the run's first or last row
+  # Cells with 2 free tracks or less, by row as column ranges
+  set blocked {}
+  dict for {r intervals} $taken {
+    set events {}
+    foreach interval $intervals {
+      lassign $interval c0 c1 tracks
+      lappend events [list $c0 $tracks] [list [expr {$c1 + 1}] [expr {-$tracks}]]
+    }
+    set events [lsort -integer -index 0 $events]
+    set sum 0
+    set start ""
+    set ranges {}
+    set i 0
+    while {$i < [llength $events]} {
+      set c [lindex $events $i 0]
+      while {$i < [llength $events] && [lindex $events $i 0] == $c} {
+        incr sum [lindex $events $i 1]
+        incr i
+      }
+      if {$full - $sum <= 2 && $start eq ""} {
+        set start $c
+      } elseif {$full - $sum > 2 && $start ne ""} {
+        lappend ranges [list $start [expr {$c - 1}]]
+        set start ""
+      }
+    }
+    if {[llength $ranges]} {
+      dict set blocked $r $ranges
+    }
+  }
+  # Halve each region in blocks of up to 16 x 16 cells, each with a clear border
   set cell_um [expr {$gcell / double($dbu)}]
   set origin [list [expr {$dx0 / double($dbu)}] [expr {$dy0 / double($dbu)}]]
   set_global_routing_layer_adjustment M6 [expr {1.0 - 2.0 * (1.0 - $adjustment)}]
   set count 0
   foreach region $regions {
     lassign $region x0 x1 y0 y1
-    set runs {}
-    set start -1
-    for {set y $y0} {$y <= $y1} {incr y} {
-      set free [expr {$y < $y1 && ![row_blocked $taken $full $y $x0 [expr {$x0 + 1}]]
-        && ![row_blocked $taken $full $y [expr {$x1 - 1}] $x1]}]
-      if {$free && $start < 0} {
-        set start $y
-      } elseif {!$free && $start >= 0} {
-        lappend runs [list $start $y]
-        set start -1
-      }
-    }
-    foreach run $runs {
-      lassign $run a b
-      while {$a < $b && [row_blocked $taken $full $a $x0 $x1]} { incr a }
-      while {$b > $a && [row_blocked $taken $full [expr {$b - 1}] $x0 $x1]} { incr b -1 }
-      if {$a < $b} {
-        halve_region $origin $cell_um $x0 $x1 $a $b
-        incr count
+    for {set y $y0} {$y < $y1} {incr y 16} {
+      for {set x $x0} {$x < $x1} {incr x 16} {
+        incr count [place_block $origin $cell_um $blocked $x [expr {min($x + 16, $x1)}] $y [expr {min($y + 16, $y1)}]]
       }
     }
   }
   if {$count == 0} {
     error "no regions outside the tiles for the M6 capacity"
   }
-  puts [format "M6 over the tiles: layer adjustment %.2f; %d regions outside %d tiles and %d M6 blockages halved" \
+  puts [format "M6 over the tiles: layer adjustment %.2f; %d blocks outside %d tiles and %d M6 blockages halved" \
     [expr {1.0 - 2.0 * (1.0 - $adjustment)}] $count $tiles $blockages]
 }
