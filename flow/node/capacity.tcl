@@ -27,9 +27,9 @@
 # into quarters, and what stays under 3 cells keeps the doubled capacity, as do
 # the notch and the die's last row and column. In run N35 the first version of
 # this script, with one region for each band of rows, left the row channel out
-# whole, since the held clock wiring blocks a cell somewhere in each of its
-# rows: global routing then took the channel's M6 at nearly twice its tracks
-# and the detailed router's markers piled up there.
+# whole, since the straps and the held clock wiring fill a cell somewhere in
+# each of its rows: global routing then took the channel's M6 at nearly twice
+# its tracks and the detailed router's markers piled up there.
 
 # Adjust M6 in the routing cells [x0, x1) x [y0, y1), the region kept off the cell edges
 proc adjust_cells {origin cell_um adjustment x0 x1 y0 y1} {
