@@ -157,10 +157,16 @@ proc restore_tile_upper_capacity {adjustment} {
       lassign [list [expr {$height - $oy1}] [expr {$height - $oy0}]] oy0 oy1
     }
     # The router halves the cells from the one holding the obstruction's lower
-    # left corner up to, not including, the one holding its upper right corner
+    # left corner up to, not including, the one holding its upper right corner,
+    # with the obstruction widened across M5's direction by M5's spacing. The
+    # cells kept out reach 0.1 um further across, more than that spacing, since
+    # a column halved twice would cut every horizontal track through it, and a
+    # column left doubled carries no more than the columns beside it. Along M5
+    # the obstruction is not widened.
+    set spare [expr {int(0.1 * $dbu)}]
     lappend kept [list \
-      [expr {int(floor(([$box xMin] + $ox0 - $dx0) / double($gcell)))}] \
-      [expr {int(floor(([$box xMin] + $ox1 - $dx0) / double($gcell)))}] \
+      [expr {int(floor(([$box xMin] + $ox0 - $spare - $dx0) / double($gcell)))}] \
+      [expr {int(floor(([$box xMin] + $ox1 + $spare - $dx0) / double($gcell)))}] \
       [expr {int(floor(([$box yMin] + $oy0 - $dy0) / double($gcell)))}] \
       [expr {int(floor(([$box yMin] + $oy1 - $dy0) / double($gcell)))}]]
     incr tiles
