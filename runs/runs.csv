@@ -96,4 +96,4 @@ VT1,2026-12-25,che_node,b4f7931,vt recovery,-606.4,,-136.0,,,,50654,"trial on N3
 VT2,2026-12-25,che_node,b4f7931,vt recovery,-606.4,,-136.0,,,,50654,"same trial with the registers' flavor kept (9a52343): every figure of both modes held; leakage at TT 0.862 to 0.846 mW (0.773 in the SRAMs); SLVT 4.8%, RVT 58.6%"
 N35,2026-12-25,che_node,b4f7931,detailed route,,,,,5247,,,"stopped at the 8th iteration (N32: 45); 5,233 markers in the row channel on M2 to M4, whose M6 the first capacity script had left doubled"
 N36,2026-12-25,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; M6 capacity by blocks (8cd6d00, 575a5bf); wirelength 1,230,498 um"
-N36,2026-12-25,che_node,b4f7931,detailed route,,,,,10246,,,"stopped after the 5th iteration to land (N35: 7,903; N32: 6,677 after the 1st); no database"
+N36,2026-12-25,che_node,b4f7931,detailed route,,,,,10246,,,"stopped after the 5th iteration to land (N35: 7,903; N32: 46); no database"
