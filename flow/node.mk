@@ -52,6 +52,8 @@ NODE_CTS_SETTINGS := NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HO
 NODE_ROUTE_ADJUSTMENT := 0.25
 NODE_ROUTE_UPPER_ADJUSTMENT := 0.05
 NODE_CONGESTION_ITERATIONS := 20
+# Detailed routing reports its markers every so many iterations
+NODE_ROUTE_DRC_STEP ?= 8
 # Repair on the routed estimates and route again (1), or route once (0) and leave the
 # repair to the stage on the routed node's extraction. Slew repair on the routed
 # estimates had not left its first iteration after more than an hour (runs N29 and E16).
@@ -194,7 +196,7 @@ $(NODE_BUILD)/5_1_grt.odb: $(NODE_STAMPS)/grt | $(NODE_LOGS)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS) NODE_GRT_REPAIR=$(NODE_GRT_REPAIR),global_route,5_1_grt)
 
 $(NODE_BUILD)/5_2_route.odb: $(NODE_STAMPS)/route | $(NODE_LOGS)
-	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER),detail_route,5_2_route)
+	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ROUTE_DRC_STEP=$(NODE_ROUTE_DRC_STEP),detail_route,5_2_route)
 
 # Repair on the routed node's own extraction, and route the changed nets again
 # Each extraction runs in a session that writes no database, since it drops the

@@ -97,3 +97,6 @@ VT2,2026-12-25,che_node,b4f7931,vt recovery,-606.4,,-136.0,,,,50654,"same trial 
 N35,2026-12-25,che_node,b4f7931,detailed route,,,,,5247,,,"stopped at the 8th iteration (N32: 45); 5,233 markers in the row channel on M2 to M4, whose M6 the first capacity script had left doubled"
 N36,2026-12-25,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; M6 capacity by blocks (8cd6d00, 575a5bf); wirelength 1,230,498 um"
 N36,2026-12-25,che_node,b4f7931,detailed route,,,,,10246,,,"stopped after the 5th iteration to land (N35: 7,903; N32: 46); no database"
+N36,2026-12-26,che_node,b4f7931,detailed route,,,,,27932,,,"routed again with a marker report each iteration, stopped after the first: 24,757 of 27,932 markers in the row channel on M2 to M4; 210 M6 guides across the channel at x = 370 um (N32: 122), from a unit error in the capacity script's track count"
+N32,2026-12-26,che_node,b4f7931,repair,-418.5,-73922.4,10.3,,,,,"repair stage again with new cells legalized a site apart: DRT-1231 three times, 136,996 violations at 20% of the third 0th iteration; stopped, no database"
+N37,2026-12-26,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; M6 boost 1.6 (6 of 8 tracks over the tiles), blocks along the rows; wirelength 1,259,232 um; 174 M6 guides across the row channel at x = 370 um"

@@ -16,20 +16,28 @@
 #
 # The router has no switch for this, and only the layer adjustment can raise a
 # layer's capacity, everywhere at once. So M6 takes a layer adjustment that
-# doubles what the halving left and derates it by the flow's own M6
-# adjustment, and the routing cells outside the tiles take region adjustments
-# that halve them again, back to their plain derated capacity. The router
-# treats the first and last row and column of a region by a fixed count of
-# tracks rather than by half, and that count underflows on a cell with no
-# capacity left, so the cells outside the tiles are halved in blocks of at most
-# 16 x 16 cells whose borders hold no cell with 2 free tracks or less under the
-# M6 power straps and the held clock wiring; a block with such a border is cut
-# into quarters, and what stays under 3 cells keeps the doubled capacity, as do
-# the notch and the die's last row and column. In run N35 the first version of
-# this script, with one region for each band of rows, left the row channel out
-# whole, since the straps and the held clock wiring fill a cell somewhere in
-# each of its rows: global routing then took the channel's M6 at nearly twice
-# its tracks and the detailed router's markers piled up there.
+# raises every routing cell by a boost of 1.6 over its derated capacity (8
+# tracks to 12), which the halving over the tiles leaves at 6 of 8, and the
+# routing cells outside the tiles take region adjustments that bring them back
+# by 1 / 1.6 to their plain derated capacity. The router takes a border cell of
+# a region down by a fixed count of tracks rather than by the share, and that
+# count underflows on a cell with no capacity left, so the cells outside the
+# tiles are adjusted in blocks whose borders hold no cell with 3 free tracks or
+# less under the M6 power straps and the held clock wiring (place_region); such
+# cells where no block takes them, the notch and the die's last row and column
+# keep the boosted capacity.
+#
+# History. Run N36 doubled M6 (a boost of 2, tracks over the tiles 7 of 8) and
+# halved the cells outside in blocks cut into quarters round any blocked border
+# cell. Its count of the tracks that special wiring takes was in thousandths of
+# a track per database unit, so every cell that a strap or a held clock wire
+# touched counted as full: most of the row channel kept the doubled capacity,
+# global routing took 210 M6 guides through the channel at x = 370 um (N32,
+# with the router's own halving: 122), and the detailed router's markers piled
+# up in the channel on M2 to M4 (24,757 of 27,932 after its first iteration).
+# Run N37 had the boost of 1.6 and the blocks of place_region with the same
+# count, and took 174. In run N35 the first version, with one region for each
+# band of rows, had left the row channel out whole.
 
 # Adjust M6 in the routing cells [x0, x1) x [y0, y1), the region kept off the cell edges
 proc adjust_cells {origin cell_um adjustment x0 x1 y0 y1} {
@@ -40,22 +48,16 @@ proc adjust_cells {origin cell_um adjustment x0 x1 y0 y1} {
   set_global_routing_region_adjustment $region -layer M6 -adjustment $adjustment
 }
 
-# Halve a block of at least 3 x 3 cells
-# The router halves the block's inner cells and takes 2.5 tracks from its border
-# cells (half of the 5 tracks in half a cell); a pass of adjustment 0 over each
-# border row and column takes 5 more, which brings a border cell from 15 to 7
-# tracks like an inner one. The column passes leave out the corner cells, which
-# the row passes have taken.
-proc halve_block {origin cell_um x0 x1 y0 y1} {
-  adjust_cells $origin $cell_um 0.5 $x0 $x1 $y0 $y1
-  adjust_cells $origin $cell_um 0 $x0 $x1 $y0 [expr {$y0 + 1}]
-  adjust_cells $origin $cell_um 0 $x0 $x1 [expr {$y1 - 1}] $y1
-  adjust_cells $origin $cell_um 0 $x0 [expr {$x0 + 1}] [expr {$y0 + 1}] [expr {$y1 - 1}]
-  adjust_cells $origin $cell_um 0 [expr {$x1 - 1}] $x1 [expr {$y0 + 1}] [expr {$y1 - 1}]
+# Take a block of at least 3 x 3 cells back from the boost
+# The router scales the block's inner cells by the adjustment and takes its
+# border cells down by a fixed count (about 5 tracks times 1 - adjustment),
+# which leaves a border cell a track or two over an inner one.
+proc derate_block {origin cell_um boost x0 x1 y0 y1} {
+  adjust_cells $origin $cell_um [expr {1.0 - 1.0 / $boost}] $x0 $x1 $y0 $y1
 }
 
 # Whether any cell of row r in columns [x0, x1) is blocked
-# blocked: row -> {first_column last_column} ranges of cells with 2 free tracks or less
+# blocked: row -> {first_column last_column} ranges of cells with 3 free tracks or less
 proc cells_blocked {blocked r x0 x1} {
   if {![dict exists $blocked $r]} {
     return 0
@@ -69,47 +71,67 @@ proc cells_blocked {blocked r x0 x1} {
   return 0
 }
 
-# Whether a block's border holds a blocked cell
-proc border_blocked {blocked x0 x1 y0 y1} {
-  if {[cells_blocked $blocked $y0 $x0 $x1] || [cells_blocked $blocked [expr {$y1 - 1}] $x0 $x1]} {
-    return 1
+# Split a run of length n into pieces of at most 16 and at least 3 cells;
+# return their starts and ends, or nothing if the run is shorter than 3
+proc split_run {start n} {
+  if {$n < 3} {
+    return {}
   }
-  for {set r $y0} {$r < $y1} {incr r} {
-    if {[cells_blocked $blocked $r $x0 [expr {$x0 + 1}]] || [cells_blocked $blocked $r [expr {$x1 - 1}] $x1]} {
-      return 1
-    }
+  set pieces [expr {($n + 15) / 16}]
+  set pieces_list {}
+  set at $start
+  for {set i 0} {$i < $pieces} {incr i} {
+    set length [expr {($n - ($at - $start)) / ($pieces - $i)}]
+    lappend pieces_list [list $at [expr {$at + $length}]]
+    set at [expr {$at + $length}]
   }
-  return 0
+  return $pieces_list
 }
 
-# Halve a block whose border is clear, or else its quarters; return the blocks halved
-proc place_block {origin cell_um blocked x0 x1 y0 y1} {
-  if {$x1 - $x0 < 3 || $y1 - $y0 < 3} {
-    return 0
-  }
-  if {![border_blocked $blocked $x0 $x1 $y0 $y1]} {
-    halve_block $origin $cell_um $x0 $x1 $y0 $y1
-    return 1
-  }
-  set xs [list $x0 $x1]
-  set ys [list $y0 $y1]
-  if {$x1 - $x0 >= 6} { set xs [list $x0 [expr {($x0 + $x1) / 2}] $x1] }
-  if {$y1 - $y0 >= 6} { set ys [list $y0 [expr {($y0 + $y1) / 2}] $y1] }
-  if {[llength $xs] == 2 && [llength $ys] == 2} {
-    return 0
-  }
-  set count 0
-  foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
-    foreach c [lrange $ys 0 end-1] d [lrange $ys 1 end] {
-      incr count [place_block $origin $cell_um $blocked $a $b $c $d]
+# Take the cells of a region [x0, x1) x [y0, y1) back in blocks with clear borders
+# The region is cut into chunks of at most 16 columns. In each chunk, a block
+# runs over rows whose first and last cells are clear, from a row clear across
+# the chunk to another at least 3 rows on, at most 16 rows long; rows with a
+# blocked cell may lie inside it, since the router scales inner cells without
+# a fixed count. Rows that no block takes keep the boost. Return the blocks and
+# the cells taken back.
+proc place_region {origin cell_um boost blocked x0 x1 y0 y1} {
+  set blocks 0
+  set cells 0
+  foreach columns [split_run $x0 [expr {$x1 - $x0}]] {
+    lassign $columns a b
+    set start ""
+    set end ""
+    for {set r $y0} {$r <= $y1} {incr r} {
+      set side [expr {$r < $y1 && ![cells_blocked $blocked $r $a [expr {$a + 1}]] \
+        && ![cells_blocked $blocked $r [expr {$b - 1}] $b]}]
+      set clear [expr {$side && ![cells_blocked $blocked $r $a $b]}]
+      if {$start ne "" && $clear && $r - $start >= 2 && $r - $start <= 15} {
+        set end [expr {$r + 1}]
+      }
+      # Close the block at its last clear row when the sides stop or it is full
+      if {$start ne "" && (!$side || $r - $start >= 16)} {
+        if {$end ne ""} {
+          derate_block $origin $cell_um $boost $a $b $start $end
+          incr blocks
+          incr cells [expr {($b - $a) * ($end - $start)}]
+          set r [expr {$end - 1}]
+        }
+        set start ""
+        set end ""
+        continue
+      }
+      if {$start eq "" && $clear} {
+        set start $r
+      }
     }
   }
-  return $count
+  return [list $blocks $cells]
 }
 
 # Set M6's layer adjustment and the region adjustments outside the tiles
 # adjustment: the derating wanted on M6 everywhere, as for the other layers
-proc restore_tile_upper_capacity {adjustment} {
+proc restore_tile_upper_capacity {adjustment {boost 1.6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gcell [$block getGCellTileSize]
@@ -161,7 +183,7 @@ proc restore_tile_upper_capacity {adjustment} {
     # with the obstruction widened across M5's direction by M5's spacing. The
     # cells kept out reach 0.1 um further across, more than that spacing, since
     # a column halved twice would cut every horizontal track through it, and a
-    # column left doubled carries no more than the columns beside it. Along M5
+    # column left boosted carries no more than the columns beside it. Along M5
     # the obstruction is not widened.
     set spare [expr {int(0.1 * $dbu)}]
     lappend kept [list \
@@ -187,7 +209,12 @@ proc restore_tile_upper_capacity {adjustment} {
   }
   # Tracks that special wiring takes on M6, by row as column intervals: the
   # power straps' wires (their vias lie on them) and the held clock nets' wires
-  # and vias, each counted on every row it crosses with one track to spare
+  # and vias, each counted on every row it crosses by the tracks it covers (at
+  # least one). Up to run N37 this count was in thousandths of a track per
+  # database unit, so that any cell that a strap or a clock wire touched was
+  # taken for full and kept out of the blocks: the channel's rows with thin
+  # clock lines kept the boost, and N37 took 174 M6 guides across the row
+  # channel at x = 370 um.
   set full [expr {int(floor($gcell / 64.0 * 1000.0 / $dbu))}]
   set taken {}
   set straps 0
@@ -212,7 +239,7 @@ proc restore_tile_upper_capacity {adjustment} {
         for {set r $r0} {$r <= $r1} {incr r} {
           set low [expr {max([$box yMin], $dy0 + $r * $gcell)}]
           set high [expr {min([$box yMax], $dy0 + ($r + 1) * $gcell)}]
-          set tracks [expr {int(ceil(($high - $low) * $dbu / 1000.0 / 0.064)) + 1}]
+          set tracks [expr {max(1, int(ceil(($high - $low) / double($dbu) / 0.064 - 0.01)))}]
           dict lappend taken $r [list $c0 $c1 $tracks]
         }
       }
@@ -248,7 +275,10 @@ proc restore_tile_upper_capacity {adjustment} {
       lappend regions [list $x $columns $low $high]
     }
   }
-  # Cells with 2 free tracks or less, by row as column ranges
+  # Cells that cannot lie on a block's border, by row as column ranges: the router
+  # keeps a border cell at 1 track at least unless it has none, where the fixed
+  # count underflows, so a cell with 3 free tracks or less by this count (the
+  # router widens each shape by the layer's spacing) stays off the borders
   set blocked {}
   dict for {r intervals} $taken {
     set events {}
@@ -267,9 +297,9 @@ proc restore_tile_upper_capacity {adjustment} {
         incr sum [lindex $events $i 1]
         incr i
       }
-      if {$full - $sum <= 2 && $start eq ""} {
+      if {$full - $sum <= 3 && $start eq ""} {
         set start $c
-      } elseif {$full - $sum > 2 && $start ne ""} {
+      } elseif {$full - $sum > 3 && $start ne ""} {
         lappend ranges [list $start [expr {$c - 1}]]
         set start ""
       }
@@ -278,22 +308,23 @@ proc restore_tile_upper_capacity {adjustment} {
       dict set blocked $r $ranges
     }
   }
-  # Halve each region in blocks of up to 16 x 16 cells, each with a clear border
+  # Take each region back in blocks of up to 16 x 16 cells, each with a clear border
   set cell_um [expr {$gcell / double($dbu)}]
   set origin [list [expr {$dx0 / double($dbu)}] [expr {$dy0 / double($dbu)}]]
-  set_global_routing_layer_adjustment M6 [expr {1.0 - 2.0 * (1.0 - $adjustment)}]
+  set_global_routing_layer_adjustment M6 [expr {1.0 - $boost * (1.0 - $adjustment)}]
   set count 0
+  set taken_back 0
+  set outside 0
   foreach region $regions {
     lassign $region x0 x1 y0 y1
-    for {set y $y0} {$y < $y1} {incr y 16} {
-      for {set x $x0} {$x < $x1} {incr x 16} {
-        incr count [place_block $origin $cell_um $blocked $x [expr {min($x + 16, $x1)}] $y [expr {min($y + 16, $y1)}]]
-      }
-    }
+    lassign [place_region $origin $cell_um $boost $blocked $x0 $x1 $y0 $y1] blocks cells
+    incr count $blocks
+    incr taken_back $cells
+    incr outside [expr {($x1 - $x0) * ($y1 - $y0)}]
   }
   if {$count == 0} {
     error "no regions outside the tiles for the M6 capacity"
   }
-  puts [format "M6 over the tiles: layer adjustment %.2f; %d blocks outside %d tiles and %d M6 blockages halved" \
-    [expr {1.0 - 2.0 * (1.0 - $adjustment)}] $count $tiles $blockages]
+  puts [format "M6 over the tiles: layer adjustment %.2f; %d blocks outside %d tiles and %d M6 blockages taken back, %d of %d routing cells; %d keep the boost" \
+    [expr {1.0 - $boost * (1.0 - $adjustment)}] $count $tiles $blockages $taken_back $outside [expr {$outside - $taken_back}]]
 }

@@ -31,8 +31,11 @@ foreach net $held {
   lappend held_wires $net $wire
 }
 
+# A report of the markers every ROUTE_DRC_STEP iterations (8 by default; 1 to map a
+# slow convergence while the router runs)
+set drc_step [expr {[info exists ::env(ROUTE_DRC_STEP)] ? $::env(ROUTE_DRC_STEP) : 8}]
 detailed_route -output_drc [report_dir]/5_2_route_drc.rpt \
-  -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1
+  -droute_end_iter 24 -drc_report_iter_step $drc_step -verbose 1
 puts "5_2_route: [detailed_route_num_drvs] routing markers left"
 # Release the held clock nets as ordinary routed nets, with their wires and guides
 foreach {net wire} $held_wires {
