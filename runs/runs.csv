@@ -100,5 +100,5 @@ N36,2026-12-25,che_node,b4f7931,detailed route,,,,,10246,,,"stopped after the 5t
 N36,2026-12-26,che_node,b4f7931,detailed route,,,,,27932,,,"routed again with a marker report each iteration, stopped after the first: 24,757 of 27,932 markers in the row channel on M2 to M4; 210 M6 guides across the channel at x = 370 um (N32: 122), from a unit error in the capacity script's track count"
 N32,2026-12-26,che_node,b4f7931,repair,-418.5,-73922.4,10.3,,,,,"repair stage again with new cells legalized a site apart: DRT-1231 three times, 136,996 violations at 20% of the third 0th iteration; stopped, no database"
 N37,2026-12-26,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; M6 boost 1.6 (6 of 8 tracks over the tiles), blocks along the rows; wirelength 1,259,232 um; 174 M6 guides across the row channel at x = 370 um"
-N37,2026-12-26,che_node,6a19265,detailed route,,,,,13691,,,"0th iteration 40,336, first 13,691 (N32: 6,677), 11,658 in the row channel; stopped in the second for N38"
-N38,2026-12-26,che_node,6a19265,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; capacity script with the mended track count: M6 resource 4,917,881; wirelength 1,307,827 um; 127 M6 guides across the row channel at x = 370 um (N32: 122)"
+N37,2026-12-26,che_node,b4f7931,detailed route,,,,,13691,,,"0th iteration 40,336, first 13,691 (N32: 6,677), 11,658 in the row channel; stopped in the second for N38"
+N38,2026-12-26,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; capacity script with the mended track count: M6 resource 4,917,881; wirelength 1,307,827 um; 127 M6 guides across the row channel at x = 370 um (N32: 122)"
