@@ -145,6 +145,50 @@ foreach inst $changed_cells {
     }
   }
 }
+# Route the nets of the changed cells' neighbours again too
+# The ECO route of run N32 stopped on DRT-1231 at flip-flops' pins beside new cells
+# (scan enable pins in the chain merge and lane 13, then a FIFO entry's), each time
+# on a net that the repair had not touched, whose kept wire left the pin no access
+# point; routing again without that one net's wire only moved the stop elsewhere.
+# So every net with a pin on a cell in a changed cell's row within 0.2 um (about 4
+# sites) of it loses its wire before the router starts. Clock nets keep theirs,
+# since the lines and offsets were trimmed on their routing.
+set reach [expr {int(0.2 * [$block getDbUnitsPerMicron])}]
+set buckets {}
+set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bucket_size}]} {$b <= [$box xMax] / $bucket_size} {incr b} {
+    dict lappend buckets "$b,[expr {[$box yMin] / $bucket_size}]" $inst
+  }
+}
+set neighbour_nets 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin]}]
+  set y1 [expr {[$box yMax]}]
+  for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} continue
+      foreach other [dict get $buckets "$bx,$by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
+              && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] 1
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
+puts "5_3_eco: $neighbour_nets nets of the changed cells' neighbours to route again"
 set new_cells 0
 foreach inst $changed_cells {
   if {![dict exists $cells_before [$inst getName]]} {

@@ -90,7 +90,7 @@ Every miss of the sign-off command and of the own checks stands in `signoff/pend
 
 - The node is not signed off (run SN4 on N21, `runs/node_routing.rst`). Setup misses by 246.0 ps at SS where the hub broadcasts to the far lanes' trunk registers: the hub's clock arrives 139 ps after lane 0's, and the repeated path alone takes 797 ps. Routing adds 76 to 204 ps to the register tree's arrivals from the clock-tree stage, the most beside the hub, so port skew reaches 103.7 ps against 40.7 ps; one pass of padding on routed estimates (experiment E1) did not hold. Hold misses by up to 111.9 ps at FF where the tiles' delta outputs enter the lanes' return-port registers, and chain_out_delta misses its output hold by 8.5 ps. 357 pins break the slew limit behind the scan control repeaters, whose lines do not share their first hops. The drop is 3.24% on VDD on the one rail above the estimate SRAM, which had no via to the grid's M5 straps under N21's 1 um SRAM halo; elsewhere it is at most 1.64% (1.19% at the tiles). The grid now takes a 0.5 um halo at the SRAMs and stops on any rail beside one that lies over 5.4 um from a via up (run N24: none, against 2 with the old halo), but no node with it has been routed and signed off. Detailed routing leaves one M4 spacing marker at the L's inner corner. The DRC deck finds nothing on 738 of 3,690 windows, and lvs, levels and macros pass. Flat timing runs and misses in all four sessions (hold -122.5 ps at FF across the tiles), and the IR split reads 3.527% on VDD against 2.5%.
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
-- No node has been routed to GDS since N21. Run N32 (commit b4f7931, with the chain-in relay) is routed in detail with its clock nets held through the router, and leaves 42 markers, all at the notch's corner, which the repair stage now routes again. Its extraction reads setup -606.4 ps and hold -136.0 ps against +8.7 ps and -95.7 ps at global routing: the router cleared 4,586 overflow by detours, and 2,041 nets run more than twice their pin box, among them the lanes' pilot and operand buses. About 1,300 signal nets cross the hub's west edge and all end at the lanes' registers in the row channel, so their horizontal wire crowds the channel and the tile rows beside it, where the top has only M6 (`runs/node_routing.rst`, N32 in detail). Run N33 on N32's placement puts the clock gates of a crowded offset stage on a small tree of their own, upsizes 62 slow gates to ICGx4 and trims the units and tiles on the routed clock: at global routing the units' registers lie within 695 to 748 ps (728 to 870 in N32), hold is -61.3 ps, and overflow 3,036. It was not routed in detail, since the overflow would give the same detours. The cause of the detours was global routing's own: its rule for transition layers halves a layer over any macro that obstructs the layer below when the layer's default via is long (VIA67 lands 0.054 um of M6 on a 0.064 um pitch), so over the tiles M6 had 3 of its 8 tracks in each routing cell, and net14936 of N32 went round by the die's north margin (944 um of guide for 121 um of pin box). The node's global routing now gives M6 those tracks back by a layer adjustment and halves it again outside the tiles by region adjustments (`flow/node/capacity.tcl`). Run N35 on N34's clock stage routed globally with 1,542 overflow against 2,752 and 1,349,296 um of wire against 1,678,342 um, but the script's first version had left the row channel's M6 doubled, and N35's detailed route, stopped after eight iterations, had 5,233 of its 5,247 markers in the channel (N32: 45 in all). The script now halves the cells outside the tiles in blocks with clear borders, and run N36 routes globally without overflow, with 1,230,498 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates (`runs/node_routing.rst`, N35 and N36). N36's detailed route, stopped after six iterations, converged no faster than N35's (10,246 violations after the fifth iteration, against 46 in N32), so the channel's M6 was not the only cause; N35 and N36 share N34's held clock wiring and the less detoured guides, and which of them the router fights in the row channel is the next thing to read, from N36's full route.
+- No node has been routed to GDS since N21. Run N32 (commit b4f7931, with the chain-in relay) is routed in detail with its clock nets held through the router, and leaves 42 markers, all at the notch's corner, which the repair stage now routes again. Its extraction reads setup -606.4 ps and hold -136.0 ps against +8.7 ps and -95.7 ps at global routing: the router cleared 4,586 overflow by detours, and 2,041 nets run more than twice their pin box, among them the lanes' pilot and operand buses. About 1,300 signal nets cross the hub's west edge and all end at the lanes' registers in the row channel, so their horizontal wire crowds the channel and the tile rows beside it, where the top has only M6 (`runs/node_routing.rst`, N32 in detail). Run N33 on N32's placement puts the clock gates of a crowded offset stage on a small tree of their own, upsizes 62 slow gates to ICGx4 and trims the units and tiles on the routed clock: at global routing the units' registers lie within 695 to 748 ps (728 to 870 in N32), hold is -61.3 ps, and overflow 3,036. It was not routed in detail, since the overflow would give the same detours. The cause of the detours was global routing's own: its rule for transition layers halves a layer over any macro that obstructs the layer below when the layer's default via is long (VIA67 lands 0.054 um of M6 on a 0.064 um pitch), so over the tiles M6 had 3 of its 8 tracks in each routing cell, and net14936 of N32 went round by the die's north margin (944 um of guide for 121 um of pin box). The node's global routing now gives M6 those tracks back by a layer adjustment and halves it again outside the tiles by region adjustments (`flow/node/capacity.tcl`). Run N35 on N34's clock stage routed globally with 1,542 overflow against 2,752 and 1,349,296 um of wire against 1,678,342 um, but the script's first version had left the row channel's M6 doubled, and N35's detailed route, stopped after eight iterations, had 5,233 of its 5,247 markers in the channel (N32: 45 in all). The script then halved the cells outside the tiles in blocks with clear borders, and run N36 routed globally without overflow, but its detailed route converged slowly (10,246 violations after the fifth iteration, against 46 in N32), and its marker report after the first iteration put 24,757 of 27,932 markers in the row channel on M2 to M4 (`runs/node_routing.rst`, N36's markers mapped). The script's count of the tracks that straps and held clock wires take had a unit error that took every cell they touched for full, so most of the channel kept the doubled M6 capacity and global routing sent 210 M6 guides across it at x = 370 um, against 122 in N32. With the count mended and a boost of 1.6 in place of the doubling (M6 over the tiles 6 of 8 tracks), run N38 routes globally without overflow with 1,307,827 um of wire and 127 guides across the channel, its M6 demand spread over the tiles (run N37, with the boost but the old count, took 174 and counted 13,691 violations after its first detailed iteration against N32's 6,677).
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
 - The repair stage on the routed node's own extraction (`make node-eco`) and the node's Vt recovery stage (`make node-vt`) are in the flow between detailed routing and the final stage. The repair stage now extracts in sessions of their own that write no database, since an extraction drops the router's patches from every wire it keeps, and the repaired database would have lost them on every net that the repair left alone. Neither stage has run to its end on a routed node. On N32 the repair stage repaired hold but left setup at -418.5 ps on the detoured wires, and its incremental detailed routing stopped twice on a flip-flop's scan enable pin without an access point beside new cells (DRT-1231), so that run was stopped without a database. The stage now legalizes its new and resized cells with a site free on each side, lets its incremental global routing end with congestion for the detailed router, and repairs hold for the shift mode as well (`flow/node/shift_hold.tcl`), since nothing repaired the raw resets' hold in that mode. The Vt stage ran on N32's routed database as a trial (runs VT1 and VT2): it now keeps the registers' flavor, since their clock pins move the mean clock arrival that the port budgets count from (VT1 failed the shift mode's hold at the core reset synchronizer by 2.1 ps), and VT2 then held every figure of both modes at all three corners in 18 minutes.
 - The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1, `runs/handoff.rst`). The node's hand-off views and their check have not run, since no routed node database is on the build machine.
