@@ -102,3 +102,6 @@ N32,2026-12-26,che_node,b4f7931,repair,-418.5,-73922.4,10.3,,,,,"repair stage ag
 N37,2026-12-26,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; M6 boost 1.6 (6 of 8 tracks over the tiles), blocks along the rows; wirelength 1,259,232 um; 174 M6 guides across the row channel at x = 370 um"
 N37,2026-12-26,che_node,b4f7931,detailed route,,,,,13691,,,"0th iteration 40,336, first 13,691 (N32: 6,677), 11,658 in the row channel; stopped in the second for N38"
 N38,2026-12-26,che_node,b4f7931,global route,18.9,0.0,-61.6,0,,,,"N34's clock stage; capacity script with the mended track count: M6 resource 4,917,881; wirelength 1,307,827 um; 127 M6 guides across the row channel at x = 370 um (N32: 122)"
+N38,2026-12-26,che_node,b4f7931,detailed route,,,,,1,,,"24 iterations, 63 min on 14 threads: 31,037, 6,819, 4,534, 428 ... 1; one M2 short against a clock gate pad in the row channel"
+N38,2026-12-26,che_node,b4f7931,routed extraction,-90.1,-1251.6,-13.3,,,,,"before repair: 66 setup and 72 hold endpoints, 709 slew pins (N32: -606.4 ps, -136.0 ps, 2,924)"
+N38,2026-12-26,che_node,b4f7931,repair,0.4,0.0,6.1,,,,,"on the routed extraction: hold +22.1 ps at SS, 256 slew pins left; 851 new cells, 203 resized or moved; 1,686 neighbours' nets freed for the ECO route"
