@@ -4,6 +4,7 @@ source $::env(NODE_FLOW)/read_views.tcl
 source flow/common/route.tcl
 source flow/common/names.tcl
 source $::env(NODE_FLOW)/clock_lines.tcl
+source $::env(NODE_FLOW)/clock_routes.tcl
 source $::env(NODE_FLOW)/corners.tcl
 source $::env(NODE_FLOW)/capacity.tcl
 source $::env(NODE_FLOW)/shift_hold.tcl
@@ -145,50 +146,6 @@ foreach inst $changed_cells {
     }
   }
 }
-# Route the nets of the changed cells' neighbours again too
-# The ECO route of run N32 stopped on DRT-1231 at flip-flops' pins beside new cells
-# (scan enable pins in the chain merge and lane 13, then a FIFO entry's), each time
-# on a net that the repair had not touched, whose kept wire left the pin no access
-# point; routing again without that one net's wire only moved the stop elsewhere.
-# So every net with a pin on a cell in a changed cell's row within 0.2 um (about 4
-# sites) of it loses its wire before the router starts. Clock nets keep theirs,
-# since the lines and offsets were trimmed on their routing.
-set reach [expr {int(0.2 * [$block getDbUnitsPerMicron])}]
-set buckets {}
-set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  for {set b [expr {[$box xMin] / $bucket_size}]} {$b <= [$box xMax] / $bucket_size} {incr b} {
-    dict lappend buckets "$b,[expr {[$box yMin] / $bucket_size}]" $inst
-  }
-}
-set neighbour_nets 0
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin]}]
-  set y1 [expr {[$box yMax]}]
-  for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
-      if {![dict exists $buckets "$bx,$by"]} continue
-      foreach other [dict get $buckets "$bx,$by"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
-              && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            incr neighbour_nets
-          }
-        }
-      }
-    }
-  }
-}
-puts "5_3_eco: $neighbour_nets nets of the changed cells' neighbours to route again"
 set new_cells 0
 foreach inst $changed_cells {
   if {![dict exists $cells_before [$inst getName]]} {
@@ -211,67 +168,53 @@ proc destroy_wire {net} {
   }
   return 0
 }
-# Route the nets at the detailed router's markers again too
-# In run N32 the router left 42 markers where nets of the hub ran into the notch's
-# obstruction at the L's inner corner; with their wires gone they are routed afresh.
-set report [report_dir]/5_2_route_drc.rpt
-if {![file exists $report]} {
-  error "5_3_eco: no marker report of detailed routing at $report"
-}
-set file [open $report]
-set markers_text [read $file]
-close $file
-set marker_nets 0
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers_text] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
-    dict set touched $name 1
-    incr marker_nets
-  }
-}
-puts "5_3_eco: $marker_nets more nets at the router's markers to route again"
-set destroyed 0
-foreach name [dict keys $touched] {
-  incr destroyed [destroy_wire [$block findNet $name]]
-}
-puts "5_3_eco: destroyed the wires of $destroyed nets"
 
-# Route the changed nets in detail, the other wires kept
-# An ECO route on a routed block can stop at a pin with no access point, on a net
-# that was not changed (DRT-1231). The router then runs again with that net's wire
-# gone too, at most twice. The error names the pin only in the log.
+# Route the node in detail again from the guides, every signal wire gone
+# An ECO route that keeps the other wires stopped on DRT-1231 in runs N32 and N38:
+# a pin with every access point outside the router's box for it, at unchanged
+# flip-flops' scan enable pins beside new cells, and each attempt again in the same
+# session counted more violations (N32: 24,591, 63,757 and 136,996 at 20% of the
+# 0th iteration). The detailed route from the guides never met it, and takes about
+# an hour (N38: 63 minutes on 14 threads, one marker), so the repaired node is
+# routed the same way: the held clock nets are held again as special wiring, the
+# other signal nets lose their wires and keep their guides, which the incremental
+# global routing has updated for the changed ones.
+set held [held_nets]
+hold_routes $held
+set held_guides {}
+set held_wires {}
+foreach net $held {
+  foreach guide [$net getGuides] {
+    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  $wire detach
+  lappend held_wires $net $wire
+}
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  incr destroyed [destroy_wire $net]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+puts "5_3_eco: destroyed the wires of $destroyed signal nets for the full route; $unguided nets without guides"
 set_propagated_clock [all_clocks]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc [report_dir]/5_3_eco_drc.rpt \
-    -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+detailed_route -output_drc [report_dir]/5_3_eco_drc.rpt \
+  -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1
+foreach {net wire} $held_wires {
+  if {[$net getWire] ne "NULL"} {
+    error "held clock net [$net getName] was given a wire by detailed routing"
   }
-  if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-    error "5_3_eco: detailed routing stopped: $message"
-  }
-  set error_line ""
-  regexp {\[ERROR DRT-1231\][^\n]*} $log error_line
-  set nets {}
-  foreach {match net_name} [regexp -all -inline {net (\S+?)\.?(?:\s|$)} $error_line] {
-    lappend nets [$block findNet $net_name]
-  }
-  foreach {match inst_name pin_name} [regexp -all -inline {(?:Pin|for|Term) (\S+)/([^\s/.()]+)} $error_line] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-      lappend nets [[$inst findITerm $pin_name] getNet]
-    }
-  }
-  set nets [lsearch -all -inline -not $nets NULL]
-  if {![llength $nets]} {
-    error "5_3_eco: no net found in: $error_line"
-  }
-  foreach net $nets {
-    destroy_wire $net
-    puts "5_3_eco: destroyed the wire of [$net getName] after DRT-1231"
-  }
+  $wire attach $net
+}
+release_routes $held
+foreach entry $held_guides {
+  lassign $entry net layer via_layer box congested
+  odb::dbGuide_create $net $layer $via_layer $box $congested
 }
 set markers [detailed_route_num_drvs]
 puts "5_3_eco: $markers routing markers left"
