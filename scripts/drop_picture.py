@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_picture import write_png  # noqa: E402
+from layout_picture import read_box_lines, write_png  # noqa: E402
 
 OUTLINE = (0, 0, 0)
 MACRO = (110, 110, 120)
@@ -41,17 +41,8 @@ def colour(fraction):
 
 
 def read_boxes(path):
-    outline = None
-    macros = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[0] == "outline":
-                values = [float(v) for v in fields[1:]]
-                outline = list(zip(values[0::2], values[1::2]))
-            elif fields[0] == "macro":
-                macros.append(tuple(float(v) for v in fields[1:5]))
-    return outline, macros
+    outline, entries = read_box_lines(path)
+    return outline, [tuple(values[:4]) for kind, values in entries if kind == "macro"]
 
 
 def read_map(path, supply, ground):

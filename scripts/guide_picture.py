@@ -5,7 +5,7 @@
 
 import sys
 
-from layout_picture import Canvas
+from layout_picture import Canvas, read_box_lines
 
 
 def main():
@@ -13,20 +13,13 @@ def main():
         print("guide_picture: FAIL, usage: guide_picture.py BINS PNG WIDTH TRACKS")
         return 2
     bins_path, png_path, width, tracks = sys.argv[1], sys.argv[2], int(sys.argv[3]), float(sys.argv[4])
-    outline, macros, bins = None, [], []
-    with open(bins_path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[0] == "outline":
-                values = [float(v) for v in fields[1:]]
-                outline = list(zip(values[0::2], values[1::2]))
-            elif fields[0] == "macro":
-                macros.append([float(v) for v in fields[1:5]])
-            elif fields[0] == "bin":
-                bins.append([float(v) for v in fields[1:6]])
-            else:
-                print(f"guide_picture: FAIL, unknown line: {line.strip()}")
-                return 1
+    outline, entries = read_box_lines(bins_path)
+    macros = [values[:4] for kind, values in entries if kind == "macro"]
+    bins = [values[:5] for kind, values in entries if kind == "bin"]
+    unknown = [kind for kind, _ in entries if kind not in ("macro", "bin")]
+    if unknown:
+        print(f"guide_picture: FAIL, unknown line: {unknown[0]}")
+        return 1
     if not outline or not bins:
         print(f"guide_picture: FAIL, no outline or no bins in {bins_path}")
         return 1

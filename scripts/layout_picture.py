@@ -66,6 +66,22 @@ class Canvas:
         write_png(path, self.width, self.height, self.pixels)
 
 
+def read_box_lines(path):
+    """The outline, and every other line as (keyword, numbers), of a boxes file"""
+    outline, entries = None, []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            values = [float(v) for v in fields[1:]]
+            if fields[0] == "outline":
+                outline = list(zip(values[0::2], values[1::2]))
+            else:
+                entries.append((fields[0], values))
+    return outline, entries
+
+
 def main():
     if len(sys.argv) != 4:
         print("layout_picture: FAIL, usage: layout_picture.py BOXES PNG WIDTH")
@@ -73,16 +89,8 @@ def main():
     boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
     # Read the outline and the boxes
-    outline = None
-    boxes = []
-    with open(boxes_path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[0] == "outline":
-                values = [float(v) for v in fields[1:]]
-                outline = list(zip(values[0::2], values[1::2]))
-            else:
-                boxes.append((fields[0], *[float(v) for v in fields[1:5]]))
+    outline, entries = read_box_lines(boxes_path)
+    boxes = [(kind, *values[:4]) for kind, values in entries]
     if not outline or not boxes:
         print(f"layout_picture: FAIL, no outline or no cells in {boxes_path}")
         return 1

@@ -10,24 +10,17 @@ import re
 import sys
 from collections import Counter
 
-from layout_picture import Canvas
+from layout_picture import Canvas, read_box_lines
 
 BBOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
 
 
 def read_boxes(path):
-    outline, macros = None, []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields[0] == "outline":
-                values = [float(v) for v in fields[1:]]
-                outline = list(zip(values[0::2], values[1::2]))
-            elif fields[0] == "macro":
-                macros.append([float(v) for v in fields[1:5]])
-            elif fields[0] != "bin":
-                raise ValueError(f"unknown line: {line.strip()}")
-    return outline, macros
+    outline, entries = read_box_lines(path)
+    unknown = [kind for kind, _ in entries if kind not in ("macro", "bin")]
+    if unknown:
+        raise ValueError(f"unknown line: {unknown[0]}")
+    return outline, [values[:4] for kind, values in entries if kind == "macro"]
 
 
 def read_markers(path):

@@ -236,6 +236,47 @@ proc release_routes {nets} {
   puts "released [llength $nets] held clock nets"
 }
 
+# Set the held nets' guides and wires aside while the detailed router runs
+# The router reads the guides of special nets too, and stopped on every held net's
+# (DRT-0218, run N31). When it ends it writes every net's wiring back, which left
+# the held nets of N31 without their own routing, so their wires are detached for
+# the while. Returns what route_beside_held needs to put back.
+proc set_held_aside {nets} {
+  set guides {}
+  set wires {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    $wire detach
+    lappend wires $net $wire
+  }
+  return [list $guides $wires]
+}
+
+# Run the detailed router with the held nets set aside, then release them as
+# ordinary routed nets with their wires and guides
+proc route_beside_held {nets report} {
+  lassign [set_held_aside $nets] guides wires
+  detailed_route -output_drc $report -droute_end_iter 24 \
+    -drc_report_iter_step [expr {[info exists ::env(ROUTE_DRC_STEP)] ? $::env(ROUTE_DRC_STEP) : 8}] -verbose 1
+  set markers [detailed_route_num_drvs]
+  foreach {net wire} $wires {
+    if {[$net getWire] ne "NULL"} {
+      error "held clock net [$net getName] was given a wire by detailed routing"
+    }
+    $wire attach $net
+  }
+  release_routes $nets
+  foreach entry $guides {
+    lassign $entry net layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+  return $markers
+}
+
 # Write the held nets' names for the later stages
 proc write_held_nets {nets} {
   set file [open $::env(BUILD_DIR)/clock_routes.txt w]

@@ -181,17 +181,6 @@ proc destroy_wire {net} {
 # global routing has updated for the changed ones.
 set held [held_nets]
 hold_routes $held
-set held_guides {}
-set held_wires {}
-foreach net $held {
-  foreach guide [$net getGuides] {
-    lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
-  $net clearGuides
-  set wire [$net getWire]
-  $wire detach
-  lappend held_wires $net $wire
-}
 set destroyed 0
 set unguided 0
 foreach net [$block getNets] {
@@ -203,20 +192,7 @@ foreach net [$block getNets] {
 }
 puts "5_3_eco: destroyed the wires of $destroyed signal nets for the full route; $unguided nets without guides"
 set_propagated_clock [all_clocks]
-detailed_route -output_drc [report_dir]/5_3_eco_drc.rpt \
-  -droute_end_iter 24 -drc_report_iter_step 8 -verbose 1
-foreach {net wire} $held_wires {
-  if {[$net getWire] ne "NULL"} {
-    error "held clock net [$net getName] was given a wire by detailed routing"
-  }
-  $wire attach $net
-}
-release_routes $held
-foreach entry $held_guides {
-  lassign $entry net layer via_layer box congested
-  odb::dbGuide_create $net $layer $via_layer $box $congested
-}
-set markers [detailed_route_num_drvs]
+set markers [route_beside_held $held [report_dir]/5_3_eco_drc.rpt]
 puts "5_3_eco: $markers routing markers left"
 if {![design_is_routed]} {
   error "nets are left unrouted"
