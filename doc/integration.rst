@@ -38,7 +38,7 @@ build.
      - constraints of the functional (``func``) and scan shift (``shift``)
        modes at each corner, which read alone (section Hand-off constraints)
 
-The tile's views come from run T13, which sign-off run ST9 signed off. The node
+The tile's views come from run T14, which sign-off run ST11 signed off. The node
 is not signed off. Its last routed database is that of run N21 (sign-off run
 SN4), and no node has been routed since, so the node's views are not built.
 They come from the same make targets once the node is routed again.
@@ -105,7 +105,7 @@ The tile is 66.096 x 191.97 um. Its 150 signal pins lie on its north edge on M5,
 one every 0.336 um, grouped by interface. The node mirrors the upper tiles, so
 that every tile's pins face the row channel or the strip.
 
-.. list-table:: Tile pins on the north edge, from the LEF of run T13
+.. list-table:: Tile pins on the north edge, from the LEF of run T14 (as in T13)
    :header-rows: 1
    :widths: 50 50
 
@@ -159,10 +159,10 @@ insertion delay.
      - SS
      - TT
      - FF
-   * - tile, mean arrival at its 7,052 registers, late and early (run H1 on T13)
-     - 300.4 and 255.4 ps
-     - 220.1 and 188.5 ps
-     - 176.3 and 151.9 ps
+   * - tile, mean arrival at its 7,052 registers, late and early (run H2 on T14)
+     - 302.8 and 257.7 ps
+     - 221.9 and 190.0 ps
+     - 177.6 and 153.1 ps
    * - tile, insertion in its Liberty view, latest and earliest register (run T13)
      - 286.8 and 201.7 ps
      - 215.0 and 153.5 ps
@@ -389,7 +389,7 @@ one nearest the mean, and the hand-off SDC from the mean itself. ``make
 handoff-check-bad`` shows both checks failing on the files in
 ``tests/cases/handoff_bad``.
 
-.. list-table:: Tile worst slack, flow against the hand-off views alone (run H1 on T13)
+.. list-table:: Tile worst slack, flow against the hand-off views alone (run H2 on T14)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -398,29 +398,29 @@ handoff-check-bad`` shows both checks failing on the files in
      - hold, flow and hand-off
      - widest difference
    * - func SS
-     - 24.61 and 24.61 ps
-     - 19.48 and 19.48 ps
-     - 0.63 ps
+     - 10.63 and 10.63 ps
+     - 32.89 and 32.89 ps
+     - 1.57 ps
    * - func TT
-     - 118.25 and 118.53 ps
-     - 13.34 and 13.34 ps
-     - 0.29 ps
+     - 110.86 and 110.02 ps
+     - 22.15 and 22.15 ps
+     - 0.84 ps
    * - func FF
-     - 151.79 and 151.25 ps
-     - 9.09 and 9.09 ps
-     - 0.54 ps
+     - 156.48 and 155.90 ps
+     - 11.62 and 11.62 ps
+     - 0.58 ps
    * - shift SS
-     - 3728.88 and 3728.70 ps
-     - 30.80 and 30.80 ps
-     - 0.19 ps
+     - 3700.44 and 3700.45 ps
+     - 36.84 and 36.84 ps
+     - 0.03 ps
    * - shift TT
-     - 3812.74 and 3812.76 ps
-     - 17.67 and 17.67 ps
-     - 0.02 ps
+     - 3783.75 and 3783.59 ps
+     - 22.78 and 22.78 ps
+     - 0.16 ps
    * - shift FF
-     - 3855.84 and 3855.77 ps
-     - 10.04 and 10.04 ps
-     - 0.07 ps
+     - 3829.71 and 3829.59 ps
+     - 12.78 and 12.78 ps
+     - 0.12 ps
 
 The widest difference is taken over the worst setup and hold of all paths, of
 the paths from the inputs and of those to the outputs. Note that in the shift

@@ -102,6 +102,33 @@ differs from the flow by up to 301.05 ps:
    handoff_timing che_tile func ss: output_setup flow   156.79 ps, hand-off  -144.26 ps, difference -301.05 ps, DIFFERENT
    handoff_timing che_tile func ss: FAIL, 6 figures differ by more than 2.0 ps
 
+Run H2 on the signed-off tile
+-----------------------------
+
+Run H2 repeats the tile's check on the final database of run T14, the tile that
+sign-off run ST11 passes, with ``make handoff-check-tile THREADS=2``. The tile's
+stamps were unchanged, so the make run rebuilt nothing and read T14's views and
+the hand-off constraints that its ``tile-sdc`` step had written. Each of the six
+files reads alone, and every figure of every session lies within the tolerance:
+
+.. table:: Worst slack, flow against hand-off views alone (run H2 on T14)
+
+   ==========  ========================  ======================  ===================
+   mode        setup, flow / hand-off    hold, flow / hand-off   widest difference
+   ==========  ========================  ======================  ===================
+   func SS     10.63 / 10.63 ps          32.89 / 32.89 ps        1.57 ps
+   func TT     110.86 / 110.02 ps        22.15 / 22.15 ps        0.84 ps
+   func FF     156.48 / 155.90 ps        11.62 / 11.62 ps        0.58 ps
+   shift SS    3700.44 / 3700.45 ps      36.84 / 36.84 ps        0.03 ps
+   shift TT    3783.75 / 3783.59 ps      22.78 / 22.78 ps        0.16 ps
+   shift FF    3829.71 / 3829.59 ps      12.78 / 12.78 ps        0.12 ps
+   ==========  ========================  ======================  ===================
+
+The widest difference, 1.57 ps, is the functional SS output setup (flow 118.22
+ps, hand-off 119.79 ps). The means of ``clk`` at T14's 7,052 registers are
+302.8 ps late and 257.7 ps early at SS and 177.6 and 153.1 ps at FF in the
+functional mode.
+
 What was not run
 ----------------
 

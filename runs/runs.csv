@@ -106,3 +106,4 @@ N38,2026-12-26,che_node,b4f7931,detailed route,,,,,1,,,"24 iterations, 63 min on
 N38,2026-12-26,che_node,b4f7931,routed extraction,-90.1,-1251.6,-13.3,,,,,"before repair: 66 setup and 72 hold endpoints, 709 slew pins (N32: -606.4 ps, -136.0 ps, 2,924)"
 N38,2026-12-26,che_node,b4f7931,repair,0.4,0.0,6.1,,,,,"on the routed extraction: hold +22.1 ps at SS, 256 slew pins left; 851 new cells, 203 resized or moved; 1,686 neighbours' nets freed for the ECO route"
 N38,2026-12-26,che_node,b4f7931,repair route,-478.5,-13316.0,4.4,,2,,,"full detailed route of the repaired node from the guides, clock nets held (fdf3f98): 39,670, 9,778, 7,245, 1,149 ... 2 markers, 1 h 36 min, no DRT-1231; extraction: setup -478.5 ps at SS on 213 endpoints (-90.1 before repair), hold +18.4 and +4.4 ps, 603 slew, 4 capacitance"
+H2,2026-12-26,che_tile,b4f7931,hand-off,10.6,0.0,11.6,,,,,"T14 final database (ST11 signed off); make handoff-check-tile: six SDCs read alone; OpenSTA on the hand-off views alone within 1.57 ps of the flow (tolerance 2 ps); nothing rebuilt"

@@ -93,7 +93,7 @@ Every miss of the sign-off command and of the own checks stands in `signoff/pend
 - No node has been routed to GDS since N21. Run N32 (commit b4f7931, with the chain-in relay) is routed in detail with its clock nets held through the router, and leaves 42 markers, all at the notch's corner, which the repair stage now routes again. Its extraction reads setup -606.4 ps and hold -136.0 ps against +8.7 ps and -95.7 ps at global routing: the router cleared 4,586 overflow by detours, and 2,041 nets run more than twice their pin box, among them the lanes' pilot and operand buses. About 1,300 signal nets cross the hub's west edge and all end at the lanes' registers in the row channel, so their horizontal wire crowds the channel and the tile rows beside it, where the top has only M6 (`runs/node_routing.rst`, N32 in detail). Run N33 on N32's placement puts the clock gates of a crowded offset stage on a small tree of their own, upsizes 62 slow gates to ICGx4 and trims the units and tiles on the routed clock: at global routing the units' registers lie within 695 to 748 ps (728 to 870 in N32), hold is -61.3 ps, and overflow 3,036. It was not routed in detail, since the overflow would give the same detours. The cause of the detours was global routing's own: its rule for transition layers halves a layer over any macro that obstructs the layer below when the layer's default via is long (VIA67 lands 0.054 um of M6 on a 0.064 um pitch), so over the tiles M6 had 3 of its 8 tracks in each routing cell, and net14936 of N32 went round by the die's north margin (944 um of guide for 121 um of pin box). The node's global routing now gives M6 those tracks back by a layer adjustment and halves it again outside the tiles by region adjustments (`flow/node/capacity.tcl`). Run N35 on N34's clock stage routed globally with 1,542 overflow against 2,752 and 1,349,296 um of wire against 1,678,342 um, but the script's first version had left the row channel's M6 doubled, and N35's detailed route, stopped after eight iterations, had 5,233 of its 5,247 markers in the channel (N32: 45 in all). The script then halved the cells outside the tiles in blocks with clear borders, and run N36 routed globally without overflow, but its detailed route converged slowly (10,246 violations after the fifth iteration, against 46 in N32), and its marker report after the first iteration put 24,757 of 27,932 markers in the row channel on M2 to M4 (`runs/node_routing.rst`, N36's markers mapped). The script's count of the tracks that straps and held clock wires take had a unit error that took every cell they touched for full, so most of the channel kept the doubled M6 capacity and global routing sent 210 M6 guides across it at x = 370 um, against 122 in N32. With the count mended and a boost of 1.6 in place of the doubling (M6 over the tiles 6 of 8 tracks), run N38 routes globally without overflow with 1,307,827 um of wire and 127 guides across the channel, its M6 demand spread over the tiles (run N37, with the boost but the old count, took 174 and counted 13,691 violations after its first detailed iteration against N32's 6,677).
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
 - The repair stage on the routed node's own extraction (`make node-eco`) and the node's Vt recovery stage (`make node-vt`) are in the flow between detailed routing and the final stage. The repair stage now extracts in sessions of their own that write no database, since an extraction drops the router's patches from every wire it keeps, and the repaired database would have lost them on every net that the repair left alone. Neither stage has run to its end on a routed node. On N32 the repair stage repaired hold but left setup at -418.5 ps on the detoured wires; on N38 it met every endpoint on the routed extraction (setup +0.4 ps, hold +6.1 ps, with 851 new cells). Both times its ECO route, which kept the other nets' wires, stopped on a flip-flop's scan enable pin without an access point beside new cells (DRT-1231), and a retry in the same session only counted more violations. The stage now routes the repaired node in detail from the guides with every signal wire gone and the held clock nets held, as the route stage does: on N38 it met no DRT-1231 and left 2 markers, and hold is met on its extraction (+18.4 ps at SS, +4.4 ps at FF), but setup reads -478.5 ps at SS on 213 endpoints against -90.1 ps before repair, with long wires on the delta tree's paths, whose cause is not yet read (runs/node_routing.rst, N38's repair stage with the full route); legalizes its new and resized cells with a site free on each side, and repairs hold for the shift mode as well (`flow/node/shift_hold.tcl`), since nothing repaired the raw resets' hold in that mode. The Vt stage ran on N32's routed database as a trial (runs VT1 and VT2): it now keeps the registers' flavor, since their clock pins move the mean clock arrival that the port budgets count from (VT1 failed the shift mode's hold at the core reset synchronizer by 2.1 ps), and VT2 then held every figure of both modes at all three corners in 18 minutes.
-- The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1, `runs/handoff.rst`). The node's hand-off views and their check have not run, since no routed node database is on the build machine.
+- The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1 on T13, `runs/handoff.rst`), and within 1.57 ps on the signed-off tile of run T14 (run H2). The node's hand-off views and their check have not run, since no routed node database is on the build machine.
 - Sign-off reads the node's die as its bounding box, which was 363,484 um² in run SN4 with a row channel of 17.82 um. The outline is now derived with a row channel of 11.34 um (run N24, `runs/outline.rst`), which keeps the box at 357,684 um² against the specification's 358,300 um²; no node on it has been signed off yet. `scripts/check_floorplan.py` checks the L's own area (293,478.4 um²) and every channel between tiles in CI.
 - The node catches 27 of 30 mutants and 19 of 20 in control logic (runs V3 to V6), and `make mutant-proofs` proves its four survivors equivalent (run V6). Survivor 12, a pilot-buffer clock gate's clock inverted, is equivalent because the tile never reads the entry in the cycle of its write under the tile command protocol, which the sequencer is proved to keep when the core reset lasts the integration notes' minimum. Survivor 21 loads the estimate store's capture and operand registers in every cycle, which changes no word that a lane takes but costs power that no check measures. The sign-off still counts 27 of 30, since it does not try the node's survivors itself. The tile has none left.
 - Vt recovery has run on the tile (run T14, SLVT 0.2%, RVT 95.5%, leakage at TT 0.123 to 0.012 mW in the flow's power report, 0.0142 mW at sign-off in run ST11) but not on a routed node, since the node's timing is not closed. The node already meets the mix (SLVT 6.8%, RVT 63.3%), and its leakage at TT before recovery is 0.900 mW (run SN4).
