@@ -41,6 +41,9 @@ NODE_PLACE_DENSITY := 0.60
 NODE_TOP_LAYER := M7
 NODE_CORNERS := ss tt ff
 NODE_HOLD_MARGIN := 10
+# The repair stage on the routed node's extraction repairs setup past this margin, since
+# it routes every signal net again
+NODE_ECO_SETUP_MARGIN := 10
 # Chains are stitched again by clock leaf after the tree: a leaf may follow one
 # whose clock is earlier by at most these steps at FF and SS, and a leaf further
 # than the reach past the nearest is passed over
@@ -138,10 +141,10 @@ $(NODE_STAMPS)/route: $(NODE_BUILD)/5_1_grt.odb $(NODE_FLOW)/detail_route.tcl $(
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/eco: $(NODE_BUILD)/5_2_route.odb $(NODE_FLOW)/eco.tcl $(NODE_FLOW)/eco_timing.tcl $(NODE_FLOW)/corners.tcl $(NODE_FLOW)/capacity.tcl \
-		$(NODE_FLOW)/shift_hold.tcl \
+		$(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/clock_routes.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
 		$(NODE_COMMON) $(NODE_SDC) FORCE
-	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ROUTE_UPPER_ADJUSTMENT)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/vt: $(NODE_BUILD)/5_3_eco.odb $(NODE_FLOW)/vt_recovery.tcl $(NODE_FLOW)/vt_check.tcl flow/common/vt_apply.tcl flow/common/vt.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(NODE_COMMON) \
@@ -203,7 +206,7 @@ $(NODE_BUILD)/5_2_route.odb: $(NODE_STAMPS)/route | $(NODE_LOGS)
 # router's patches: before the repair, and after it for the report.
 $(NODE_BUILD)/5_3_eco.odb: $(NODE_STAMPS)/eco | $(NODE_LOGS)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_extract ECO_DATABASE=5_2_route.odb ECO_SPEF=5_3_eco_routed.spef ECO_REPORT=0,eco_timing,5_3_eco_extract)
-	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT),eco,5_3_eco)
+	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) NODE_SETUP_MARGIN=$(NODE_ECO_SETUP_MARGIN) ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS),eco,5_3_eco)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_report ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco.spef ECO_REPORT=1,eco_timing,5_3_eco_report)
 
 # Vt recovery, with each mode timed before and after in sessions of its own

@@ -107,3 +107,7 @@ N38,2026-12-26,che_node,b4f7931,routed extraction,-90.1,-1251.6,-13.3,,,,,"befor
 N38,2026-12-26,che_node,b4f7931,repair,0.4,0.0,6.1,,,,,"on the routed extraction: hold +22.1 ps at SS, 256 slew pins left; 851 new cells, 203 resized or moved; 1,686 neighbours' nets freed for the ECO route"
 N38,2026-12-26,che_node,b4f7931,repair route,-478.5,-13316.0,4.4,,2,,,"full detailed route of the repaired node from the guides, clock nets held (fdf3f98): 39,670, 9,778, 7,245, 1,149 ... 2 markers, 1 h 36 min, no DRT-1231; extraction: setup -478.5 ps at SS on 213 endpoints (-90.1 before repair), hold +18.4 and +4.4 ps, 603 slew, 4 capacitance"
 H2,2026-12-26,che_tile,b4f7931,hand-off,10.6,0.0,11.6,,,,,"T14 final database (ST11 signed off); make handoff-check-tile: six SDCs read alone; OpenSTA on the hand-off views alone within 1.57 ps of the flow (tolerance 2 ps); nothing rebuilt"
+N39,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"N38's route and extraction; repair stage with global routing's capacity, clock nets held, 10 ps setup margin: 890 new cells, 229 resized or moved, 2,165 nets rerouted; 23 changed nets more than doubled their guides (net14022 140 -> 450 um); stopped in detailed routing"
+E20,2026-12-26,che_node,b4f7931,global route,,,,0,,,,"on N38's route database: nine detoured nets' drivers moved 1 um and routed incrementally: up to 1.4x their guide on the routed database, 1.3 to 2.1x after a full global route again in the session (1,395 s, overflow 0, 1,314,142 um, 12,158 of 49,782 nets with other guides)"
+N40,2026-12-26,che_node,b4f7931,repair,,,,,,,,"repair stage with a full global route in its session before the repair; stopped after 10 minutes on E20's reading"
+N41,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"old guides for 345 changed nets with the same pins; 13 split nets still more than doubled (net13997 349 um); stopped in detailed routing"

@@ -328,3 +328,19 @@ proc restore_tile_upper_capacity {adjustment {boost 1.6}} {
   puts [format "M6 over the tiles: layer adjustment %.2f; %d blocks outside %d tiles and %d M6 blockages taken back, %d of %d routing cells; %d keep the boost" \
     [expr {1.0 - $boost * (1.0 - $adjustment)}] $count $tiles $blockages $taken_back $outside [expr {$outside - $taken_back}]]
 }
+
+# The routing capacity of global routing, for the route and the repair stage alike
+# Every layer from M2 up keeps the derating of the route; M6 and M7 keep more of
+# their tracks, since over the tiles they carry only straight buses and the power
+# straps, which the router already counts as blockage, and no pins need room for
+# access there (run N28 overflowed on M6 within 25 um of the row channel with free
+# tracks beyond); and M6 gets back the tracks over the tiles that the router's
+# transition-layer rule takes. The repair stage's incremental routing once ran
+# without the first two and with the clock nets unheld, so the row channel counted
+# fuller than at global routing and the rerouted delta-tree nets went round it
+# (run N38: net13997 from 140 um of guide to 486).
+proc node_route_capacity {top_layer adjustment upper_adjustment} {
+  set_global_routing_layer_adjustment M2-$top_layer $adjustment
+  set_global_routing_layer_adjustment M6-$top_layer $upper_adjustment
+  restore_tile_upper_capacity $upper_adjustment
+}

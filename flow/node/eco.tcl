@@ -66,11 +66,32 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair slew, then setup, then hold past the margin
-# Nets that repair changes keep no parasitics until the next extraction (EST-0027).
-# The same M6 capacity as global routing, for the incremental routing
-restore_tile_upper_capacity $::env(ROUTE_UPPER_ADJUSTMENT)
+# Route the changed nets on the capacity of global routing, with the clock nets held
+# The router then counts the row channel as global routing did: the clock wiring
+# as blockage and the same derating on every layer (node_route_capacity).
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+set guides_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set guides_before [$net getName] [list [llength [$net getGuides]] [guide_length $net]]
+  }
+}
+set held [held_nets]
+hold_routes $held
+node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_UPPER_ADJUSTMENT)
 global_route -start_incremental
+
+# Repair slew, then setup past its margin, then hold past its margin
+# Nets that repair changes keep no parasitics until the next extraction (EST-0027).
+# The setup margin leaves room for the detailed router's changes to the wires that
+# the repair does not touch, since the stage routes every signal net again.
 set repair_clock [clock seconds]
 # Lift the scan controls' case analysis while repairing slew, since sign-off judges
 # the slew on their trees in both modes, then hold them low again as the func SDC does.
@@ -80,7 +101,7 @@ repair_design
 set_case_analysis 0 $scan_controls
 puts "5_3_eco: slew repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
-repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 4
+repair_timing -setup -setup_margin $::env(NODE_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -max_passes 4
 puts "5_3_eco: setup repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
 # Repair hold of both modes: the shift mode's resets and scan paths as well (shift_hold.tcl)
@@ -90,9 +111,12 @@ functional_view
 puts "5_3_eco: hold repair took [expr {[clock seconds] - $repair_clock}] s"
 report_corners 5_3_eco repaired
 
-# Legalize only the new and resized cells
-# Repair buffers on long nets can land over a tile, further from a free row than
-# the default reach (DPL-0036 in run N20).
+# Legalize only the new and resized cells, with the clock wiring released
+# The placement check reads held clock wiring as blockage (DPL-0010 in experiment
+# E18), so the clock nets are released for legalization and its check, as at
+# global routing. Repair buffers on long nets can land over a tile, further from a
+# free row than the default reach (DPL-0036 in run N20).
+release_routes $held
 set statuses {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -122,6 +146,10 @@ foreach inst $padded {
 dict for {name status} $statuses {
   [$block findInst $name] setPlacementStatus $status
 }
+check_placement -verbose
+check_macros
+connect_supplies
+hold_routes $held
 
 # Find the changed cells and the nets whose pins changed or moved
 set changed_cells {}
@@ -155,18 +183,184 @@ foreach inst $changed_cells {
 puts [format "5_3_eco: %d cells new, %d resized or moved; %d nets to route again" \
   $new_cells [expr {[llength $changed_cells] - $new_cells}] [dict size $touched]]
 
-# Route the changed nets globally, then drop their old wires
+# Route the changed nets globally, and give back the old guides where they serve
+# The incremental router reroutes a changed net in the row channel round the
+# cells that the route stage's congestion iterations left costly, even when the
+# net's own old path is free again: in run N39, 23 changed nets more than doubled
+# their guide length (net14022 from 140 um to 450 um), and with global routing
+# run again in the same session the repaired drivers of nine such nets, each
+# moved by 1 um, still took 1.4 to 2 times their old guide (experiment E20). In
+# N38 those detours took the repaired node from -90.1 ps to -478.5 ps. So a
+# changed net takes the old guides of the nets that its pins were on before, where
+# those reach every pin it has now: always if its pins are the same, since the
+# repair only resized or moved a cell on it, and otherwise (a net split by a new
+# buffer) where its new guides are over 1.25 times as long as those old guides.
+# Nets whose pins lie outside the old guides keep the new ones.
+set old_net_of_pin {}
+dict for {name pins} $pins_before {
+  foreach pin $pins {
+    dict set old_net_of_pin $pin $name
+  }
+}
+set old_guides {}
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  return $guides
+}
+# The old guides are still in the database until the incremental routing ends
+set sources {}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set olds {}
+  foreach pin [net_pins $net] {
+    if {[dict exists $old_net_of_pin $pin]} {
+      set old [dict get $old_net_of_pin $pin]
+      if {$old ni $olds} {
+        lappend olds $old
+      }
+    }
+  }
+  dict set sources $name $olds
+  foreach old $olds {
+    if {![dict exists $old_guides $old]} {
+      set old_net [$block findNet $old]
+      dict set old_guides $old [expr {$old_net eq "NULL" ? {} : [guide_list $old_net]}]
+    }
+  }
+}
 # Congestion left here goes to the detailed router, as at global routing
 global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report 5_3_congestion]
-check_placement -verbose
-check_macros
-connect_supplies
-proc destroy_wire {net} {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
+# The pins of the net that lie outside the guides, widened by a routing cell, as {x y}
+set gcell [$block getGCellTileSize]
+proc pins_outside {net guides reach} {
+  set outside {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set inside 0
+    foreach guide $guides {
+      set box [lindex $guide 2]
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+          && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend outside [list $x $y]
+    }
   }
-  return 0
+  return $outside
+}
+# Guides that join a pin at {x y} to the nearest of the guides, or nothing if that
+# lies further than the reach: the rectangle from the pin to the nearest point,
+# widened by a routing cell, on every layer from M1 to that guide's layer
+proc bridge {point guides gcell reach} {
+  lassign $point x y
+  set best ""
+  foreach guide $guides {
+    set box [lindex $guide 2]
+    set nx [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set ny [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $nx $ny [lindex $guide 0]]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > $reach} {
+    return {}
+  }
+  lassign $best distance nx ny top
+  set tech [ord::get_db_tech]
+  set bridges {}
+  for {set level 1} {$level <= [$top getRoutingLevel]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set box [odb::new_Rect [expr {min($x, $nx) - $gcell}] [expr {min($y, $ny) - $gcell}] \
+      [expr {max($x, $nx) + $gcell}] [expr {max($y, $ny) + $gcell}]]
+    lappend bridges [list $layer $layer $box 0]
+  }
+  return $bridges
+}
+proc list_length {guides} {
+  set length 0
+  foreach guide $guides {
+    set box [lindex $guide 2]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+# A bridge reaches at most 20 um
+set bridge_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set bridged 0
+set same_old 0
+set split_old 0
+set kept_new 0
+set length_old 0
+set length_new 0
+dict for {name olds} $sources {
+  set net [$block findNet $name]
+  if {![llength $olds]} {
+    incr kept_new
+    continue
+  }
+  set guides {}
+  foreach old $olds {
+    lappend guides {*}[dict get $old_guides $old]
+  }
+  set new_length [guide_length $net]
+  set old_length [list_length $guides]
+  set same [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]}]
+  if {![llength $guides] || (!$same && $new_length <= 1.25 * $old_length)} {
+    incr kept_new
+    continue
+  }
+  # A pin that the repair moved or added off the old guides gets a bridge to them
+  set joined 1
+  foreach point [pins_outside $net $guides $gcell] {
+    set bridges [bridge $point $guides $gcell $bridge_reach]
+    if {![llength $bridges]} {
+      set joined 0
+      break
+    }
+    lappend guides {*}$bridges
+    incr bridged
+  }
+  if {!$joined} {
+    incr kept_new
+    continue
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+  incr [expr {$same ? "same_old" : "split_old"}]
+  incr length_new $new_length
+  incr length_old $old_length
+}
+puts [format "5_3_eco: old guides for %d changed nets with their old pins and %d split ones (%.0f um, %.0f um as rerouted), with %d pins bridged to them; %d keep the new ones" \
+  $same_old $split_old [expr {$length_old / 1000.0}] [expr {$length_new / 1000.0}] $bridged $kept_new]
+
+# Changed nets whose guides now more than double the route stage's
+set longer {}
+dict for {name entry} $guides_before {
+  set before [lindex $entry 1]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $touched $name] && $before > 0} {
+    set after [guide_length $net]
+    if {$after > 2 * $before && $after > 100000} {
+      lappend longer [list $name [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
+    }
+  }
+}
+puts "5_3_eco: [llength $longer] changed nets more than doubled their guide length to over 100 um"
+foreach entry [lrange [lsort -real -decreasing -index 2 $longer] 0 9] {
+  puts [format "  %s: %.1f um of guide, was %.1f" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
 }
 
 # Route the node in detail again from the guides, every signal wire gone
@@ -176,21 +370,25 @@ proc destroy_wire {net} {
 # session counted more violations (N32: 24,591, 63,757 and 136,996 at 20% of the
 # 0th iteration). The detailed route from the guides never met it, and takes about
 # an hour (N38: 63 minutes on 14 threads, one marker), so the repaired node is
-# routed the same way: the held clock nets are held again as special wiring, the
-# other signal nets lose their wires and keep their guides, which the incremental
-# global routing has updated for the changed ones.
-set held [held_nets]
-hold_routes $held
+# routed the same way: the held clock nets stay held as special wiring, and the
+# other signal nets lose their wires and are routed from their guides.
 set destroyed 0
 set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  incr destroyed [destroy_wire $net]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
     incr unguided
   }
 }
-puts "5_3_eco: destroyed the wires of $destroyed signal nets for the full route; $unguided nets without guides"
+puts "5_3_eco: destroyed the wires of $destroyed signal nets for the full route"
+puts "5_3_eco: $unguided nets without guides"
+if {$unguided} {
+  error "$unguided nets have no guides for the full route"
+}
 set_propagated_clock [all_clocks]
 set markers [route_beside_held $held [report_dir]/5_3_eco_drc.rpt]
 puts "5_3_eco: $markers routing markers left"

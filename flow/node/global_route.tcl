@@ -42,14 +42,7 @@ proc route_node_globally {report} {
   }
 }
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment M2-$::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
-# Leave M6 and M7 more of their tracks
-# Over the tiles they carry only straight buses and the power straps, which the
-# router already counts as blockage, and no pins need room for access there. Run
-# N28 overflowed on M6 within 25 um of the row channel with free tracks beyond.
-set_global_routing_layer_adjustment M6-$::env(NODE_TOP_LAYER) $::env(ROUTE_UPPER_ADJUSTMENT)
-# Give M6 back the tracks over the tiles that the router's transition-layer rule takes
-restore_tile_upper_capacity $::env(ROUTE_UPPER_ADJUSTMENT)
+node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_UPPER_ADJUSTMENT)
 pin_access
 route_node_globally 5_1_congestion
 # NODE_GRT_REPAIR = 0 keeps the clock tree's repair and routes once: setup repair on
