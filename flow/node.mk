@@ -2,6 +2,7 @@
 
 NODE := che_node
 NODE_BUILD := build/$(NODE)
+COMMA := ,
 NODE_STAMPS := $(NODE_BUILD)/stamps
 NODE_LOGS := $(NODE_BUILD)/logs
 NODE_FLOW := flow/node
@@ -204,9 +205,16 @@ $(NODE_BUILD)/5_2_route.odb: $(NODE_STAMPS)/route | $(NODE_LOGS)
 # Repair on the routed node's own extraction, and route the changed nets again
 # Each extraction runs in a session that writes no database, since it drops the
 # router's patches: before the repair, and after it for the report.
+# Two rounds: the first repairs slew, setup and hold on the route's extraction; the
+# second repairs setup by sizing alone and hold on the first round's extraction,
+# since the first round's new nets were judged without parasitics (eco.tcl)
+NODE_ECO_ENV = NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) NODE_SETUP_MARGIN=$(NODE_ECO_SETUP_MARGIN) \
+	ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS)
 $(NODE_BUILD)/5_3_eco.odb: $(NODE_STAMPS)/eco | $(NODE_LOGS)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_extract ECO_DATABASE=5_2_route.odb ECO_SPEF=5_3_eco_routed.spef ECO_REPORT=0,eco_timing,5_3_eco_extract)
-	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) NODE_SETUP_MARGIN=$(NODE_ECO_SETUP_MARGIN) ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS),eco,5_3_eco)
+	$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco_1 ECO_INPUT=5_2_route.odb ECO_INPUT_SPEF=5_3_eco_routed.spef ECO_SLEW_REPAIR=1 ECO_SETUP_MOVES=sizeup$(COMMA)swap$(COMMA)buffer,eco,5_3_eco_1)
+	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_1_report ECO_DATABASE=5_3_eco_1.odb ECO_SPEF=5_3_eco_1.spef ECO_REPORT=1,eco_timing,5_3_eco_1_report)
+	$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco ECO_INPUT=5_3_eco_1.odb ECO_INPUT_SPEF=5_3_eco_1.spef ECO_SLEW_REPAIR=0 ECO_SETUP_MOVES=sizeup$(COMMA)swap,eco,5_3_eco)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_report ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco.spef ECO_REPORT=1,eco_timing,5_3_eco_report)
 
 # Vt recovery, with each mode timed before and after in sessions of its own

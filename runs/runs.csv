@@ -111,3 +111,5 @@ N39,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"N38's route and extracti
 E20,2026-12-26,che_node,b4f7931,global route,,,,0,,,,"on N38's route database: nine detoured nets' drivers moved 1 um and routed incrementally: up to 1.4x their guide on the routed database, 1.3 to 2.1x after a full global route again in the session (1,395 s, overflow 0, 1,314,142 um, 12,158 of 49,782 nets with other guides)"
 N40,2026-12-26,che_node,b4f7931,repair,,,,,,,,"repair stage with a full global route in its session before the repair; stopped after 10 minutes on E20's reading"
 N41,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"old guides for 345 changed nets with the same pins; 13 split nets still more than doubled (net13997 349 um); stopped in detailed routing"
+N42,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"N41's repair with old guides for 387 same-pin and 111 split nets (108 pins bridged), none doubled (da3765c); on the route's extraction"
+N42,2026-12-26,che_node,b4f7931,repair route,-104.0,-4176.4,3.8,,2,,,"full detailed route 1 h 20 min on 14 threads: 40,645, 10,087, 7,613 ... 2 markers; extraction: hold +19.6 SS / +3.8 FF, 128 setup endpoints, worst relay_delta[28] into the chain merge store through a BUFx2 from the slew repair (45.4 fF, 129.7 ps of wire); 490 slew, 4 capacitance"

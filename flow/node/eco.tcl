@@ -8,10 +8,11 @@ source $::env(NODE_FLOW)/clock_routes.tcl
 source $::env(NODE_FLOW)/corners.tcl
 source $::env(NODE_FLOW)/capacity.tcl
 source $::env(NODE_FLOW)/shift_hold.tcl
-stage_start 5_3_eco
+set eco $::env(ECO_NAME)
+stage_start $eco
 set build $::env(BUILD_DIR)
 
-read_db $build/5_2_route.odb
+read_db $build/$::env(ECO_INPUT)
 source flow/common/rc.tcl
 setup_routing $::env(NODE_TOP_LAYER)
 node_clock_layers $::env(NODE_TOP_LAYER)
@@ -25,8 +26,8 @@ set block [ord::get_db_block]
 # The extraction ran in a session of its own (eco_timing.tcl), since it drops the
 # router's patches from every wire; the names are repaired here the same way.
 rename_clashing_nets
-read_corner_spef $build/5_3_eco_routed.spef
-report_corners 5_3_eco routed
+read_corner_spef $build/$::env(ECO_INPUT_SPEF)
+report_corners $eco routed
 
 # Free the scan control trees for slew repair
 # Placement keeps the scan control nets dont_touch until it builds their trees, and
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "5_3_eco: freed $freed dont_touch scan control nets and cells"
+puts "$eco: freed $freed dont_touch scan control nets and cells"
 
 # Record every cell and connection before the repair
 proc cell_state {inst} {
@@ -89,27 +90,35 @@ node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE
 global_route -start_incremental
 
 # Repair slew, then setup past its margin, then hold past its margin
-# Nets that repair changes keep no parasitics until the next extraction (EST-0027).
-# The setup margin leaves room for the detailed router's changes to the wires that
-# the repair does not touch, since the stage routes every signal net again.
+# Nets that repair changes keep no parasitics until the next extraction (EST-0027),
+# and the repair judges them by wire load models: in run N42 the slew repair put a
+# BUFx2 (wire23886) on a net that came out at 45 fF, 130 ps of wire, and its paths
+# into the chain merge's store missed setup by up to 104 ps. The second round of
+# the stage (ECO_SLEW_REPAIR 0, setup by sizing and pin swaps alone) repairs on
+# the first round's extraction without new nets but for hold buffers, which sit
+# beside their loads. The setup margin leaves room for the detailed router's
+# changes to the wires that the repair does not touch, since the stage routes
+# every signal net again.
 set repair_clock [clock seconds]
 # Lift the scan controls' case analysis while repairing slew, since sign-off judges
 # the slew on their trees in both modes, then hold them low again as the func SDC does.
 set scan_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_controls
-repair_design
-set_case_analysis 0 $scan_controls
-puts "5_3_eco: slew repair took [expr {[clock seconds] - $repair_clock}] s"
+if {$::env(ECO_SLEW_REPAIR)} {
+  unset_case_analysis $scan_controls
+  repair_design
+  set_case_analysis 0 $scan_controls
+}
+puts "$eco: slew repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
-repair_timing -setup -setup_margin $::env(NODE_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -max_passes 4
-puts "5_3_eco: setup repair took [expr {[clock seconds] - $repair_clock}] s"
+repair_timing -setup -setup_margin $::env(NODE_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -max_passes 4
+puts "$eco: setup repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
 # Repair hold of both modes: the shift mode's resets and scan paths as well (shift_hold.tcl)
 shift_hold_view
 repair_timing -hold -hold_margin $::env(NODE_HOLD_MARGIN) -max_buffer_percent 15
 functional_view
-puts "5_3_eco: hold repair took [expr {[clock seconds] - $repair_clock}] s"
-report_corners 5_3_eco repaired
+puts "$eco: hold repair took [expr {[clock seconds] - $repair_clock}] s"
+report_corners $eco repaired
 
 # Legalize only the new and resized cells, with the clock wiring released
 # The placement check reads held clock wiring as blockage (DPL-0010 in experiment
@@ -138,7 +147,7 @@ foreach inst [$block getInsts] {
     lappend padded $inst
   }
 }
-puts "5_3_eco: [llength $padded] cells to legalize with a site free on each side"
+puts "$eco: [llength $padded] cells to legalize with a site free on each side"
 detailed_placement -max_displacement {1500 400}
 foreach inst $padded {
   dpl::set_padding_inst $inst 0 0
@@ -180,7 +189,7 @@ foreach inst $changed_cells {
     incr new_cells
   }
 }
-puts [format "5_3_eco: %d cells new, %d resized or moved; %d nets to route again" \
+puts [format "$eco: %d cells new, %d resized or moved; %d nets to route again" \
   $new_cells [expr {[llength $changed_cells] - $new_cells}] [dict size $touched]]
 
 # Route the changed nets globally, and give back the old guides where they serve
@@ -189,7 +198,7 @@ puts [format "5_3_eco: %d cells new, %d resized or moved; %d nets to route again
 # net's own old path is free again: in run N39, 23 changed nets more than doubled
 # their guide length (net14022 from 140 um to 450 um), and with global routing
 # run again in the same session the repaired drivers of nine such nets, each
-# moved by 1 um, still took 1.4 to 2 times their old guide (experiment E20). In
+# moved by 1 um, still took 1.3 to 2.1 times their old guide (experiment E20). In
 # N38 those detours took the repaired node from -90.1 ps to -478.5 ps. So a
 # changed net takes the old guides of the nets that its pins were on before, where
 # those reach every pin it has now: always if its pins are the same, since the
@@ -233,7 +242,7 @@ dict for {name flag} $touched {
   }
 }
 # Congestion left here goes to the detailed router, as at global routing
-global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report 5_3_congestion]
+global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report ${eco}_congestion]
 # The pins of the net that lie outside the guides, widened by a routing cell, as {x y}
 set gcell [$block getGCellTileSize]
 proc pins_outside {net guides reach} {
@@ -343,7 +352,7 @@ dict for {name olds} $sources {
   incr length_new $new_length
   incr length_old $old_length
 }
-puts [format "5_3_eco: old guides for %d changed nets with their old pins and %d split ones (%.0f um, %.0f um as rerouted), with %d pins bridged to them; %d keep the new ones" \
+puts [format "$eco: old guides for %d changed nets with their old pins and %d split ones (%.0f um, %.0f um as rerouted), with %d pins bridged to them; %d keep the new ones" \
   $same_old $split_old [expr {$length_old / 1000.0}] [expr {$length_new / 1000.0}] $bridged $kept_new]
 
 # Changed nets whose guides now more than double the route stage's
@@ -358,7 +367,7 @@ dict for {name entry} $guides_before {
     }
   }
 }
-puts "5_3_eco: [llength $longer] changed nets more than doubled their guide length to over 100 um"
+puts "$eco: [llength $longer] changed nets more than doubled their guide length to over 100 um"
 foreach entry [lrange [lsort -real -decreasing -index 2 $longer] 0 9] {
   puts [format "  %s: %.1f um of guide, was %.1f" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
 }
@@ -384,14 +393,14 @@ foreach net [$block getNets] {
     incr unguided
   }
 }
-puts "5_3_eco: destroyed the wires of $destroyed signal nets for the full route"
-puts "5_3_eco: $unguided nets without guides"
+puts "$eco: destroyed the wires of $destroyed signal nets for the full route"
+puts "$eco: $unguided nets without guides"
 if {$unguided} {
   error "$unguided nets have no guides for the full route"
 }
 set_propagated_clock [all_clocks]
-set markers [route_beside_held $held [report_dir]/5_3_eco_drc.rpt]
-puts "5_3_eco: $markers routing markers left"
+set markers [route_beside_held $held [report_dir]/${eco}_drc.rpt]
+puts "$eco: $markers routing markers left"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
@@ -399,4 +408,4 @@ if {![design_is_routed]} {
 # Write the database before any extraction; the report stage extracts it
 connect_supplies
 rename_clashing_nets
-write_checkpoint 5_3_eco.odb
+write_checkpoint $eco.odb
