@@ -113,3 +113,6 @@ N40,2026-12-26,che_node,b4f7931,repair,,,,,,,,"repair stage with a full global r
 N41,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"old guides for 345 changed nets with the same pins; 13 split nets still more than doubled (net13997 349 um); stopped in detailed routing"
 N42,2026-12-26,che_node,b4f7931,repair,6.3,0.0,6.1,,,,,"N41's repair with old guides for 387 same-pin and 111 split nets (108 pins bridged), none doubled (da3765c); on the route's extraction"
 N42,2026-12-26,che_node,b4f7931,repair route,-104.0,-4176.4,3.8,,2,,,"full detailed route 1 h 20 min on 14 threads: 40,645, 10,087, 7,613 ... 2 markers; extraction: hold +19.6 SS / +3.8 FF, 128 setup endpoints, worst relay_delta[28] into the chain merge store through a BUFx2 from the slew repair (45.4 fF, 129.7 ps of wire); 490 slew, 4 capacitance"
+N42,2026-12-26,che_node,b4f7931,vt recovery,-104.0,,3.8,,,,50000,"top SLVT 7.6% -> 0.5%, RVT 47.1% -> 62.9%; leakage at TT 0.863 -> 0.826 mW (0.773 mW in tiles and SRAMs); every figure held where it stood"
+SN5,2026-12-26,che_node,b4f7931,sign-off,-103.5,,1.0,,96,,,"SIGNOFF FAIL, 21 checks pass (IR VDD 1.18% VSS 1.55%, die area 357,684 um2, hold); setup at SS on 125 endpoints; corner spacing beside held clock nets (deck 32 M2.S.6, 57 M3.S.6); one short; port skew 47.0 ps on one register; 20 clock pins over at TT; 490 slew and 4 capacitance pins; leakage 0.830 mW"
+N43,2026-12-26,che_node,b4f7931,repair,2.4,0.0,5.5,,,,,"second round on N42's database and extraction, sizing and pin swaps for setup, hold buffers: 37 new cells, 83 resized or moved, 256 nets rerouted; first attempt killed by the out-of-memory killer in detailed routing beside SN5"
