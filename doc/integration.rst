@@ -39,9 +39,9 @@ build.
        modes at each corner, which read alone (section Hand-off constraints)
 
 The tile's views come from run T14, which sign-off run ST11 signed off. The node
-is not signed off. Its last routed database is that of run N21 (sign-off run
-SN4), and no node has been routed since, so the node's views are not built.
-They come from the same make targets once the node is routed again.
+is not signed off. Its last routed database is that of run N42 (sign-off run
+SN5, which misses setup at SS by 103.5 ps among other items), and its views and
+hand-off constraints come from the same make targets; run H3 checks them.
 
 Outline and pins
 ----------------
@@ -431,8 +431,10 @@ other 2,370. Sign-off times them (shift hold at SS 19.5 ps in run ST9). Your
 timer must pass the clock through such a gate to time those registers in the
 shift mode.
 
-The node's hand-off SDC comes from the same code, and has not been run, since
-no routed node exists on the build machine.
+The node's hand-off SDC comes from the same code. On the final database of run
+N42 (run H3) its six files read alone and OpenSTA on the node's hand-off views
+alone gives the flow's worst setup and hold within 1.60 ps in every mode and
+corner (setup -103.52 ps at SS in the functional mode, the node's own miss).
 
 Vt mix and leakage
 ------------------

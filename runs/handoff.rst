@@ -129,10 +129,40 @@ ps, hand-off 119.79 ps). The means of ``clk`` at T14's 7,052 registers are
 302.8 ps late and 257.7 ps early at SS and 177.6 and 153.1 ps at FF in the
 functional mode.
 
-What was not run
-----------------
+Run H3 on the node of run N42
+-----------------------------
 
-The node's hand-off SDC and its check were not run. In a scratch session the
+Run H3 checks the node's hand-off views for the first time, on the final
+database of run N42 (sign-off run SN5), with ``make -o
+build/che_node/5_3_eco.odb handoff-check-node THREADS=2``, where
+``build/che_node`` held N42's build; the ``-o`` kept make from running the
+repair stage again for a change of its script after N42. The six files read
+alone (5,395 commands in the functional mode, 5,289 in the shift mode), and
+OpenSTA, reading only ``build/handoff/che_node``, the SRAMs' and the tile's
+views, gives the flow's figures:
+
+.. table:: Worst slack, flow against hand-off views alone (run H3 on N42)
+
+   ==========  ========================  ======================  ===================
+   mode        setup, flow / hand-off    hold, flow / hand-off   widest difference
+   ==========  ========================  ======================  ===================
+   func SS     -103.52 / -103.52 ps      22.75 / 22.75 ps        1.60 ps
+   func TT     104.56 / 104.56 ps        15.89 / 15.89 ps        0.52 ps
+   func FF     175.66 / 176.48 ps        1.02 / 1.84 ps          0.82 ps
+   shift SS    3562.28 / 3562.82 ps      22.75 / 22.75 ps        0.53 ps
+   shift TT    3661.68 / 3661.46 ps      15.89 / 15.89 ps        0.21 ps
+   shift FF    3719.51 / 3719.42 ps      5.64 / 5.58 ps          0.13 ps
+   ==========  ========================  ======================  ===================
+
+The views match the flow; the setup miss at SS is the node's (sign-off run SN5).
+The means of ``clk`` at the top's 12,385 registers are 762.3 ps late and 665.5
+ps early at SS and 479.5 and 421.7 ps at FF in the functional mode, and those
+of ``cfg_clk`` at its 80 registers 195.0 and 170.9 ps at SS.
+
+Before the node was routed
+--------------------------
+
+Until run H3 the node's hand-off SDC and its check had not run. In a scratch session the
 node's procedures ran on the clock-tree database of run N23, with placement
 estimates in place of the SPEF: they resolved 1,308 port delays against the
 means of ``clk`` (11,204 registers, tiles and SRAMs left out) and ``cfg_clk``

@@ -93,7 +93,7 @@ Every miss of the sign-off command and of the own checks stands in `signoff/pend
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
 - The repair stage on the routed node's own extraction (`make node-eco`) and the node's Vt recovery stage (`make node-vt`) are in the flow between detailed routing and the final stage. The repair stage now extracts in sessions of their own that write no database, since an extraction drops the router's patches from every wire it keeps, and the repaired database would have lost them on every net that the repair left alone. Neither stage has run to its end on a routed node. On N32 the repair stage repaired hold but left setup at -418.5 ps on the detoured wires; on N38 it met every endpoint on the routed extraction (setup +0.4 ps, hold +6.1 ps, with 851 new cells). Both times its ECO route, which kept the other nets' wires, stopped on a flip-flop's scan enable pin without an access point beside new cells (DRT-1231), and a retry in the same session only counted more violations. The stage now routes the repaired node in detail from the guides with every signal wire gone and the held clock nets held, as the route stage does: on N38 it met no DRT-1231 and left 2 markers, and hold is met on its extraction (+18.4 ps at SS, +4.4 ps at FF), but setup reads -478.5 ps at SS on 213 endpoints against -90.1 ps before repair, with long wires on the delta tree's paths, whose cause is not yet read (runs/node_routing.rst, N38's repair stage with the full route); legalizes its new and resized cells with a site free on each side, and repairs hold for the shift mode as well (`flow/node/shift_hold.tcl`), since nothing repaired the raw resets' hold in that mode. The Vt stage ran on N32's routed database as a trial (runs VT1 and VT2): it now keeps the registers' flavor, since their clock pins move the mean clock arrival that the port budgets count from (VT1 failed the shift mode's hold at the core reset synchronizer by 2.1 ps), and VT2 then held every figure of both modes at all three corners in 18 minutes.
-- The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1 on T13, `runs/handoff.rst`), and within 1.57 ps on the signed-off tile of run T14 (run H2). The node's hand-off views and their check have not run, since no routed node database is on the build machine.
+- The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1 on T13, `runs/handoff.rst`), and within 1.57 ps on the signed-off tile of run T14 (run H2). The node's six files read alone and its hand-off views time within 1.60 ps of the flow on N42's final database (run H3).
 - Sign-off reads the node's die as its bounding box: 357,684 um² in run SN5 against the specification's 358,300 um², with a row channel of 11.34 um (run N24, `runs/outline.rst`); SN4 had 363,484 um² with 17.82 um. `scripts/check_floorplan.py` checks the L's own area (293,478.4 um²) and every channel between tiles.
 - The node catches 27 of 30 mutants and 19 of 20 in control logic (runs V3 to V6), and `make mutant-proofs` proves its four survivors equivalent (run V6). Survivor 12, a pilot-buffer clock gate's clock inverted, is equivalent because the tile never reads the entry in the cycle of its write under the tile command protocol, which the sequencer is proved to keep when the core reset lasts the integration notes' minimum. Survivor 21 loads the estimate store's capture and operand registers in every cycle, which changes no word that a lane takes but costs power that no check measures. The sign-off still counts 27 of 30, since it does not try the node's survivors itself. The tile has none left.
 - Vt recovery has run on the tile (run T14, SLVT 0.2%, RVT 95.5%, leakage at TT 0.123 to 0.012 mW in the flow's power report, 0.0142 mW at sign-off in run ST11) and on the node of run N42 (the top from SLVT 7.6% and RVT 47.1% to 0.5% and 62.9%, the top's own cells from 0.089 to 0.053 mW and the node with its tiles and SRAMs from 0.863 to 0.826 mW in the flow's report, 0.830 mW at sign-off in SN5), with every timing figure held where it stood; the node is not closed, so the recovery runs again on the closed node.
