@@ -29,7 +29,7 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | outline | L, about 2.2:1, bounding box at most 358,300 um² | tile 66.096 x 191.97 um, node 895.104 x 399.600 um (2.24:1), bounding box 357,684 um², the L 293,478.4 um² | runs T10, N24, `scripts/check_floorplan.py` |
 | node after clock tree, SS and FF, estimated wires | setup and hold met | setup -9.0 ps (the `pilot_ready` output), hold +4.9 ps, 203 hold cells, with the clock gates of a crowded stage in groups and 62 gates as ICGx4 (N32: -20.1 ps, +6.9 ps, 779 cells) | run N33, 44f77ee |
 | node global routing | no overflow | none, 1,307,827 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates; 4,586 in N32 with the router's halving of M6 over the tiles | run N38, 6a19265 |
-| node setup and hold, extracted, 5% OCV | met | setup -103.5 ps at SS in the functional mode (125 of 27,070 endpoints, through a BUFx2 that the repair's slew repair put on a 45 fF net), hold met at every mode and corner (+1.0 ps at worst), after Vt recovery; SN4 on N21: setup -246.0 ps, hold -111.9 ps; N43, a second repair round by sizing on N42's extraction (+2.4 ps there), not yet routed to the end | run SN5 on N42, 3858efe (records), da3765c (stage) |
+| node setup and hold, extracted, 5% OCV | met | setup -103.5 ps at SS in the functional mode (125 of 27,070 endpoints, through a BUFx2 that the repair's slew repair put on a 45 fF net), hold met at every mode and corner (+1.0 ps at worst), after Vt recovery; SN4 on N21: setup -246.0 ps, hold -111.9 ps; N43, a second repair round by sizing on N42's extraction, reads setup -53.4 ps (28 endpoints, the delta tree) and hold +5.2 ps on its own extraction, not yet signed off | run SN5 on N42, 3858efe (records), da3765c (stage) |
 | node slew and capacitance | Liberty and SDC limits | 490 pins over the slew limit at SS (worst 0.712 ns at buffers of the repair's slew repair; at TT 189, behind the scan enable repeaters) and 4 over the capacitance limit (112.5 fF against 92.16); SN4: 357 slew pins | run SN5 on N42 |
 | node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.18%, VSS 1.55%; with the tile's share 1.85% at most (`make figures-ir`); SN4 on N21: VDD 3.24% above an SRAM | run SN5 on N42 |
 | node port skew and clock slew | 40.7 ps; 60 ps at TT | 47.0 ps at SS on 1 of 553 port registers (u_sequencer.input_data[24]); 20 of 12,465 clock pins over at TT, worst 86.3 ps at the same register; SN4: 103.7 ps on 450 registers | run SN5 on N42 |
