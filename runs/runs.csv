@@ -118,3 +118,5 @@ SN5,2026-12-26,che_node,b4f7931,sign-off,-103.5,,1.0,,96,,,"SIGNOFF FAIL, 21 che
 N43,2026-12-26,che_node,b4f7931,repair,2.4,0.0,5.5,,,,,"second round on N42's database and extraction, sizing and pin swaps for setup, hold buffers: 37 new cells, 83 resized or moved, 256 nets rerouted; first attempt killed by the out-of-memory killer in detailed routing beside SN5"
 H3,2026-12-26,che_node,b4f7931,hand-off,-103.5,,1.0,,,,,"N42 final database (SN5): six hand-off SDCs read alone (5,395 and 5,289 commands); OpenSTA on the node hand-off views alone within 1.60 ps of the flow in every mode and corner"
 N43,2026-12-26,che_node,b4f7931,repair route,-53.4,-567.4,5.2,,3,,,"second repair round, full detailed route 1 h 30 min on 14 threads: 41,266, 10,024 ... 3 markers; extraction: 28 setup endpoints, worst u_delta_tree.column_im[15] into pair_im[25]; hold +19.3 SS / +5.2 FF; 480 slew, 4 capacitance"
+N43,2026-12-26,che_node,b4f7931,vt recovery,-53.4,,5.2,,,,50037,"top SLVT 0.5%, LVT 36.5%, RVT 63.0%; leakage at TT 0.863 -> 0.826 mW in the flow"
+SN6,2026-12-26,che_node,b4f7931,sign-off,-53.4,,5.7,,115,,,"SIGNOFF OPEN, 23 checks pass (IR VDD 1.18% VSS 1.55%, die area, hold); open: setup on 25 endpoints of the delta tree, corner spacing beside held clock nets (deck 36 M2.S.6, 64 M3.S.6), one short, port skew 45.8 ps on one register, 20 clock pins at TT, 479 slew and 4 capacitance pins; leakage 0.831 mW"

@@ -2,13 +2,13 @@
 
 Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna massive-MIMO receiver, built in the ASAP7 kit for 1228.8 MHz at the slow corner. One node serves 16 antennas. Sixteen identical hardened tiles (`che_tile`) each clean one antenna's least-squares pilot estimates in the delay domain, reduce them to eight subcarrier-group estimates per user and produce that antenna's rank-one update and downdate of the 8x8 Gram matrices. The top (`che_node`) sums the tile deltas, merges them in entry order with the upstream node's chain stream, forwards the result downstream and applies it to the node's partial Gram, which six SRAMs hold.
 
-![Routed node](runs/pictures/che_node_n42_final.png)
+![Routed node](runs/pictures/che_node_n43_final.png)
 
-The picture shows the final node of run N42, which sign-off run SN5 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
+The picture shows the final node of run N43, which sign-off run SN6 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
 
 ## Status
 
-The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). Rebuilt from synthesis on another machine (run T13, commit a10aa19), the tile came out with the same figures, and run ST9 signed it off again. Run T14 rebuilds the tile with 25 ps of hold margin on every data port, for the node's clock offset, with no cell left without a load, and with a Vt recovery stage after the repair stage (`make tile-vt`), which takes the tile to 0.2% SLVT and 95.5% RVT and its leakage at TT from 0.123 to 0.012 mW with every timing figure held. Its first sign-off (run ST10) found the recovery's database without the router's patches, since that session had extracted its wires; the swaps are now applied in a session of their own to the repaired database, and run ST11 on that tile ends SIGNOFF PASS: setup +10.6 ps, hold +11.6 ps, IR drop 0.29%, leakage at TT 0.0142 mW against 0.178 mW before recovery (ST8). The node runs N26 to N32 were built on T14's views. The node of run N21, built on T12's final views with a power grid that reaches the channels' edge rails and meets the tiles' supply pins, is routed to GDS and run through the whole sign-off (run SN4): the tile's views now match its layout (`macros` passes), the drop is 3.24% on one rail beside an SRAM and at most 1.64% elsewhere (9.71% in SN3), 357 pins break the slew limit (655), setup misses by 246.0 ps at SS across the row channel, hold by 111.9 ps at FF, and port skew reaches 103.7 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan). Two later changes follow from runs: one in the butterfly, from the tile's `rtl` check, and one at the top from SN4 and N23, which registers the operand words after their select, gives every lane a launch stage in the hub, registers the hub gates' enable and relays the delta tree's far column (commit 8933f7b). A third, from run N26, launches the fields that every lane receives alike once for the west lanes and once for L7 and L8 (commit 137c5cd), and a fix holds the Gram reader's read-ahead through a core reset (commit 157c9fa). A fourth, from run N30 and review finding R5, puts a relay register on the chain-in hop, so the pass-through is 5 cycles, the requirement's limit (commit 960dd55, run V5). The node's clock nets above the leaves are now routed first, trimmed on their own extraction and held through routing: on N30's clock-tree database (run N31) global routing meets setup at +14.6 ps with the line ends within 430 to 459 ps, where N30 routed with the signals put them at 483 to 905 ps. N32, the node with the chain-in relay, is routed in detail with the held clock, and its extraction misses setup by 606.4 ps where global routing read +8.7 ps, because the router cleared 4,586 overflow by detours of the lanes' buses. With the clock gates on trees of their own and the units trimmed on the routed clock (run N33), the units' registers lie within 53 ps of each other at global routing and overflow falls to 3,036. The buses' detours came from global routing itself, whose rule for transition layers halves M6 over every tile (3 of 8 tracks in a routing cell), since the layer below is the tile's; the node's global routing now gives M6 those tracks back (`flow/node/capacity.tcl`), and run N36 on N34's clock stage routed globally without overflow, but its detailed route converged slowly, because a unit error in the script's track count had left most of the row channel with doubled M6. With the count mended and M6 over the tiles given 6 of its 8 tracks, run N38 routes globally without overflow (1,307,827 um of wire against 1,678,342 um with the router's halving), routes in detail in 63 minutes with one marker left, and its extraction reads setup -90.1 ps at SS and hold -13.3 ps at FF before repair (N32: -606.4 ps and -136.0 ps); the repair stage's timing on that extraction then meets every endpoint (setup +0.4 ps, hold +6.1 ps). Run N42 takes that repair through a full detailed route that keeps the route stage's guides for the repaired nets, Vt recovery and the final stage, and sign-off run SN5 on it passes 21 checks (IR drop, die area and hold among them) and fails on setup (-103.5 ps), routing and DRC markers beside the held clock wiring, one short, port skew on one register, clock slew and slew (table above). Figures name their run and commit.
+The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). Rebuilt from synthesis on another machine (run T13, commit a10aa19), the tile came out with the same figures, and run ST9 signed it off again. Run T14 rebuilds the tile with 25 ps of hold margin on every data port, for the node's clock offset, with no cell left without a load, and with a Vt recovery stage after the repair stage (`make tile-vt`), which takes the tile to 0.2% SLVT and 95.5% RVT and its leakage at TT from 0.123 to 0.012 mW with every timing figure held. Its first sign-off (run ST10) found the recovery's database without the router's patches, since that session had extracted its wires; the swaps are now applied in a session of their own to the repaired database, and run ST11 on that tile ends SIGNOFF PASS: setup +10.6 ps, hold +11.6 ps, IR drop 0.29%, leakage at TT 0.0142 mW against 0.178 mW before recovery (ST8). The node runs N26 to N32 were built on T14's views. The node of run N21, built on T12's final views with a power grid that reaches the channels' edge rails and meets the tiles' supply pins, is routed to GDS and run through the whole sign-off (run SN4): the tile's views now match its layout (`macros` passes), the drop is 3.24% on one rail beside an SRAM and at most 1.64% elsewhere (9.71% in SN3), 357 pins break the slew limit (655), setup misses by 246.0 ps at SS across the row channel, hold by 111.9 ps at FF, and port skew reaches 103.7 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan). Two later changes follow from runs: one in the butterfly, from the tile's `rtl` check, and one at the top from SN4 and N23, which registers the operand words after their select, gives every lane a launch stage in the hub, registers the hub gates' enable and relays the delta tree's far column (commit 8933f7b). A third, from run N26, launches the fields that every lane receives alike once for the west lanes and once for L7 and L8 (commit 137c5cd), and a fix holds the Gram reader's read-ahead through a core reset (commit 157c9fa). A fourth, from run N30 and review finding R5, puts a relay register on the chain-in hop, so the pass-through is 5 cycles, the requirement's limit (commit 960dd55, run V5). The node's clock nets above the leaves are now routed first, trimmed on their own extraction and held through routing: on N30's clock-tree database (run N31) global routing meets setup at +14.6 ps with the line ends within 430 to 459 ps, where N30 routed with the signals put them at 483 to 905 ps. N32, the node with the chain-in relay, is routed in detail with the held clock, and its extraction misses setup by 606.4 ps where global routing read +8.7 ps, because the router cleared 4,586 overflow by detours of the lanes' buses. With the clock gates on trees of their own and the units trimmed on the routed clock (run N33), the units' registers lie within 53 ps of each other at global routing and overflow falls to 3,036. The buses' detours came from global routing itself, whose rule for transition layers halves M6 over every tile (3 of 8 tracks in a routing cell), since the layer below is the tile's; the node's global routing now gives M6 those tracks back (`flow/node/capacity.tcl`), and run N36 on N34's clock stage routed globally without overflow, but its detailed route converged slowly, because a unit error in the script's track count had left most of the row channel with doubled M6. With the count mended and M6 over the tiles given 6 of its 8 tracks, run N38 routes globally without overflow (1,307,827 um of wire against 1,678,342 um with the router's halving), routes in detail in 63 minutes with one marker left, and its extraction reads setup -90.1 ps at SS and hold -13.3 ps at FF before repair (N32: -606.4 ps and -136.0 ps); the repair stage's timing on that extraction then meets every endpoint (setup +0.4 ps, hold +6.1 ps). Run N42 takes that repair through a full detailed route that keeps the route stage's guides for the repaired nets, Vt recovery and the final stage, and sign-off run SN5 on it passes 21 checks (IR drop, die area and hold among them) and fails on setup (-103.5 ps), routing and DRC markers beside the held clock wiring, one short, port skew on one register, clock slew and slew. The repair stage's second round, by sizing on that extraction (N43), takes setup to -53.4 ps, and sign-off run SN6 on it passes 23 checks and leaves only the items of `signoff/pending` open (table above). Figures name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -29,13 +29,13 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | outline | L, about 2.2:1, bounding box at most 358,300 um² | tile 66.096 x 191.97 um, node 895.104 x 399.600 um (2.24:1), bounding box 357,684 um², the L 293,478.4 um² | runs T10, N24, `scripts/check_floorplan.py` |
 | node after clock tree, SS and FF, estimated wires | setup and hold met | setup -9.0 ps (the `pilot_ready` output), hold +4.9 ps, 203 hold cells, with the clock gates of a crowded stage in groups and 62 gates as ICGx4 (N32: -20.1 ps, +6.9 ps, 779 cells) | run N33, 44f77ee |
 | node global routing | no overflow | none, 1,307,827 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates; 4,586 in N32 with the router's halving of M6 over the tiles | run N38, 6a19265 |
-| node setup and hold, extracted, 5% OCV | met | setup -103.5 ps at SS in the functional mode (125 of 27,070 endpoints, through a BUFx2 that the repair's slew repair put on a 45 fF net), hold met at every mode and corner (+1.0 ps at worst), after Vt recovery; SN4 on N21: setup -246.0 ps, hold -111.9 ps; N43, a second repair round by sizing on N42's extraction, reads setup -53.4 ps (28 endpoints, the delta tree) and hold +5.2 ps on its own extraction, not yet signed off | run SN5 on N42, 3858efe (records), da3765c (stage) |
-| node slew and capacitance | Liberty and SDC limits | 490 pins over the slew limit at SS (worst 0.712 ns at buffers of the repair's slew repair; at TT 189, behind the scan enable repeaters) and 4 over the capacitance limit (112.5 fF against 92.16); SN4: 357 slew pins | run SN5 on N42 |
-| node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.18%, VSS 1.55%; with the tile's share 1.85% at most (`make figures-ir`); SN4 on N21: VDD 3.24% above an SRAM | run SN5 on N42 |
-| node port skew and clock slew | 40.7 ps; 60 ps at TT | 47.0 ps at SS on 1 of 553 port registers (u_sequencer.input_data[24]); 20 of 12,465 clock pins over at TT, worst 86.3 ps at the same register; SN4: 103.7 ps on 450 registers | run SN5 on N42 |
-| node DRC, LVS, tile view | clean | the deck finds 32 M2.S.6 and 57 M3.S.6 corner-to-corner markers on 720 of 3,600 windows, between signal wires and the clock nets held through detailed routing; LVS finds one short, a held clock wire across a buffer's output pin (place19179, net19162); the tile's LEF matches its layout | run SN5 on N42 |
-| node leakage at TT | recorded | 0.830 mW at sign-off after Vt recovery (294.4 mW on the workload, tiles counted by their own run); in the flow, 0.863 mW before recovery and 0.826 mW after (0.773 mW of it in the tiles and SRAMs); SN4 on N21 before recovery: 0.900 mW | runs SN5 and N42 |
-| node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.5%, LVT 36.6%, RVT 62.9% of the top's 50,000 cells after Vt recovery (SLVT 7.6%, RVT 47.1% before) | run N42, `make figures-vt-node` |
+| node setup and hold, extracted, 5% OCV | met | setup -53.4 ps at SS in the functional mode (25 of 27,070 endpoints, the delta tree's long nets), hold met at every mode and corner (+5.7 ps at worst), after the repair stage's two rounds and Vt recovery; SN5 on N42 (first round only): -103.5 ps on 125; SN4 on N21: setup -246.0 ps, hold -111.9 ps | run SN6 on N43, 3858efe (stage) |
+| node slew and capacitance | Liberty and SDC limits | 479 pins over the slew limit at SS (worst 0.725 ns behind the scan enable repeaters, and buffers of the first repair round's slew repair) and 4 over the capacitance limit (113.1 fF against 92.16); SN4: 357 slew pins | run SN6 on N43 |
+| node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.18%, VSS 1.55% (passes); with the tile's share 1.85% at most (`make figures-ir` on SN5); SN4 on N21: VDD 3.24% above an SRAM | runs SN5 on N42, SN6 on N43 |
+| node port skew and clock slew | 40.7 ps; 60 ps at TT | 45.8 ps at SS on 1 of 553 port registers (u_sequencer.input_data[24], on a gated leaf 177 um long); 20 of 12,465 clock pins over at TT, worst 83.4 ps at the same register; SN4: 103.7 ps on 450 registers | run SN6 on N43 |
+| node DRC, LVS, tile view | clean | the deck finds 36 M2.S.6 and 64 M3.S.6 corner-to-corner markers on 720 of 3,600 windows, between signal wires and the clock nets held through detailed routing; LVS finds one short, a held clock wire across a buffer's output pin (place19179, net19162); the tile's LEF matches its layout | run SN6 on N43 (SN5 on N42 alike) |
+| node leakage at TT | recorded | 0.831 mW at sign-off after Vt recovery (294.4 mW on the workload, tiles counted by their own run); in the flow, 0.863 mW before recovery and 0.826 mW after (0.773 mW of it in the tiles and SRAMs); SN4 on N21 before recovery: 0.900 mW | runs SN6 on N43, SN5 on N42 |
+| node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.5%, LVT 36.5%, RVT 63.0% of the top's 50,037 cells after Vt recovery on N43 (N42: 0.5%, 62.9%; before recovery SLVT 7.6%, RVT 47.1%) | runs N43, N42, `make figures-vt-node` on N42 |
 | channels between tiles | at most 12 um | 11.66 um in the rows, row channel 11.34 um (17.82 um up to run N23) | run N24, `scripts/check_floorplan.py`, `scripts/channels.tcl` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass, among them a release 66 cycles apart with the downstream node first (the bound) and 4,096 with the upstream node first; the 3 bad cases show one credit lost at 67 cycles, the stall at 128 and CHAIN_CREDIT_ERROR | `make two-node-reset`, run V2 |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
@@ -88,7 +88,7 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off. Run SN5 on the node of run N42 (`runs/node_routing.rst`) passes 21 checks, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner, power, the grid and the RTL proof, and fails on: setup -103.5 ps at SS on 125 endpoints, through a weak buffer that the repair stage's slew repair put on a 45 fF net, judged by wire load models; 96 corner-spacing markers (32 M2.S.6 and 57 M3.S.6 in the deck) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 47.0 ps on one register and 20 clock pins over 60 ps at TT; 490 slew pins (repair buffers and the scan enable repeaters) and 4 capacitance pins. Run SN4 on N21 had setup -246.0 ps, hold -111.9 ps, port skew 103.7 ps and 3.24% of drop. Next: release the held clock nets and let the router clear the corner spacing and the short with them as ordinary nets, and sign off N43, the second repair round by sizing alone.
+- The node is not signed off. Run SN6 on the node of run N43 (the repair stage's second round, `runs/node_routing.rst`) ends SIGNOFF OPEN: 23 checks pass, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner (+5.7 ps), power, the grid and the RTL proof, and every miss stands in `signoff/pending`: setup -53.4 ps at SS on 25 endpoints of the delta tree; 115 corner-spacing markers (deck: 36 M2.S.6, 64 M3.S.6) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 45.8 ps on one register and 20 clock pins over 60 ps at TT, all on one gated leaf 177 um long; 479 slew pins (the scan enable repeaters and the first repair round's buffers) and 4 capacitance pins. Run SN5 on N42 (first round only) had setup -103.5 ps on 125 endpoints; SN4 on N21 had setup -246.0 ps, hold -111.9 ps, port skew 103.7 ps and 3.24% of drop. Next: a last detailed-routing pass with the clock nets released (corner spacing and the short), the pilot band's gated leaf split, the slew repair kept from blind buffers, and more setup margin for the delta tree.
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
