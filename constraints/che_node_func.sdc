@@ -14,7 +14,7 @@ set_clock_uncertainty -setup 200 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # Hold scan off in functional operation.
-# scan_en low makes every scan flop capture its functional input.
+# scan_en low makes every scan flop capture its functional input. The shift mode times it.
 set_case_analysis 0 [get_ports scan_en]
 # scan_mode low closes the reset bypass and lets the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_mode]

@@ -13,10 +13,10 @@ create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 200 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Hold the design in shift.
-# scan_en high makes every scan flop capture its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode
 # scan_mode high opens the clock gates and passes the raw resets around their synchronizers.
+# scan_en is left free and timed as data like the other core inputs, so every flop's scan
+# and functional inputs are both timed at the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive and load every port
@@ -40,12 +40,14 @@ set cfg_reference [at_mean_arrival cfg_clk]
 set core_budget [expr {0.5 * $clk_period}]
 set cfg_budget [expr {0.5 * $cfg_period}]
 
-# Core inputs, the core reset among them since scan_mode bypasses its synchronizer
+# Core inputs, the core reset among them since scan_mode bypasses its synchronizer. scan_en
+# also reaches the configuration chain's flops, which the tester clocks with cfg_clk at the
+# same shift period.
 set core_scan_inputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
-set core_inputs [get_ports [concat {pilot_valid pilot_first pilot_data[*] chain_in_valid chain_in_delta[*] chain_in_index[*] chain_out_credit rst_n} $core_scan_inputs]]
+set core_inputs [get_ports [concat {pilot_valid pilot_first pilot_data[*] chain_in_valid chain_in_delta[*] chain_in_index[*] chain_out_credit rst_n scan_en} $core_scan_inputs]]
 set_input_delay {*}$core_reference -max $core_budget $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 

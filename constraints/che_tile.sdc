@@ -55,7 +55,9 @@ set delta_outputs [get_ports {delta_re[*] delta_im[*]}]
 set_output_delay {*}$reference -max $outside $delta_outputs
 set_output_delay {*}$reference -min -$port_hold_margin $delta_outputs
 
-# Scan ports, left free in the functional mode so shift paths get hold repair
+# Scan ports. The functional mode holds scan_en and scan_mode constant, so these delays
+# time scan_in and scan_en in the shift mode, and the repair stage's hold repair with the
+# scan controls free.
 set scan_inputs [get_ports {scan_en scan_mode scan_in}]
 set_input_delay {*}$reference -max $outside $scan_inputs
 set_input_delay {*}$reference -min 0 $scan_inputs

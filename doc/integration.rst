@@ -335,9 +335,11 @@ mean clock arrival at the node's registers. Ports are driven by
 The part left inside is the period less the outside budget and the setup
 uncertainty (25 ps on ``clk``, 200 ps on ``cfg_clk``). The minimum delay of
 every port is 0, so each hold check counts from the mean arrival too. In the
-shift mode every port gets half of the 10 ns shift period. Hold ``scan_en`` and
-``scan_mode`` at 0 in functional operation. ``scan_mode`` at 1 holds every
-clock gate open and passes the raw resets around their synchronizers.
+shift mode every port gets half of the 10 ns shift period, ``scan_en`` among
+them: it is timed as data to every scan flip-flop, so it may change between
+shift clocks. Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+``scan_mode`` at 1 holds every clock gate open and passes the raw resets around
+their synchronizers.
 
 Inside the node each tile port has 60% of the period (488.3 ps) outside the
 tile. Every tile is the same macro, so this budget must suit the farthest

@@ -1,15 +1,21 @@
 # Abstract and timing views of a routed level
 
 # Copy the SDC files into one, without the port drivers, which
-# write_timing_model would count into every arc
+# write_timing_model would count into every arc. Drop the functional mode's
+# case analysis on scan_en too, so that the view keeps the scan enable's
+# checks for the level above's shift mode.
 proc view_constraints {files path} {
   set channel [open $path w]
   foreach file $files {
     set source [open $file]
     foreach line [split [read $source] "\n"] {
-      if {![string match "*set_driving_cell*" $line]} {
-        puts $channel $line
+      if {[string match "*set_driving_cell*" $line]} {
+        continue
       }
+      if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} {
+        continue
+      }
+      puts $channel $line
     }
     close $source
   }

@@ -2,7 +2,7 @@
 #
 # The functional constraints hold scan_en and scan_mode low, so no check of the
 # scan inputs' paths and of the raw resets around their synchronizers is made
-# there; those paths are timed only in the shift mode. Nothing else in the node's
+# there; those paths, and scan_en's own, are timed only in the shift mode. Nothing else in the node's
 # flow repaired them: run N32's routed database missed hold in the shift mode on
 # 155 endpoints at SS (the scan input of u_register_block.u_crossing.wdata_pin[2]
 # by 118.8 ps, and u_core_reset_sync.stage1 from rst_n by 6.2 ps), which the Vt
@@ -25,6 +25,9 @@ proc shift_hold_view {} {
   unset_input_delay -clock cfg_clk [get_ports cfg_rst_n]
   set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
   set_input_delay {*}$cfg_reference -min 0 [get_ports cfg_rst_n]
+
+  # Time scan_en to every scan enable pin as the shift mode does
+  set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }
 
 # Back to the functional constraints for the resets and the scan controls
@@ -34,6 +37,7 @@ proc functional_view {} {
   unset_input_delay [get_ports cfg_rst_n]
   set_input_delay -clock clk 0 [get_ports rst_n]
   set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+  unset_input_delay [get_ports scan_en]
   set_false_path -hold -from $resets
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }

@@ -50,7 +50,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+# Hold of both modes in one session: hold is independent of the clock period, and with the
+# scan controls free the scan inputs' and scan enable's paths are timed from the port delays
+# of che_tile.sdc as the shift mode times them, where the functional constraints hold
+# scan_en and scan_mode constant and check neither.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 $scan_controls
 
 # Remove what repair left without a load; every signal wire is routed again below
 remove_unloaded_cells
