@@ -74,7 +74,10 @@
       "+test=pilot_first +seed=4",
       "+test=corners +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +seed=7",
-      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=ready_limit +seed=9",
+      "+test=config_clear +seed=10",
+      "+test=idle_head +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,7 @@ module che_chain_merge
   input  logic [29:0] local_im,
   input  logic        local_head,
   output logic        local_credit,
+  input  logic        next_head,
 
   input  logic        cfg_chain_head,
   input  logic        resync_request,
@@ -300,6 +301,7 @@ module che_chain_merge
   logic        phase_active;
   logic        drop_active;
   logic [8:0]  drop_index;
+  logic        idle_head;
   logic        head_mode;
   logic        apply_idle;
   logic        merge;
@@ -317,7 +319,7 @@ module che_chain_merge
   logic [63:0] merge_gram;
 
   assign send_idle = send_state == SEND_IDLE;
-  assign head_mode = entry_valid && entry_head;
+  assign head_mode = entry_valid ? entry_head : idle_head;
   assign apply_idle = !merge_apply && !write_valid;
 
   // Start a resync at a head's phase start or at an upstream marker
@@ -356,10 +358,19 @@ module che_chain_merge
       phase_active <= 1'b0;
       drop_active <= 1'b0;
       drop_index <= '0;
+      idle_head <= 1'b0;
       resync_pending <= 1'b0;
       err_chain_index <= 1'b0;
     end else begin
       err_chain_index <= index_error;
+
+      // Keep the head setting for an empty local-sum FIFO: the running
+      // phase's own, else that of the slot whose phase comes next
+      if (merge) begin
+        idle_head <= (entry_index != 9'(LAST_ENTRY)) ? entry_head : next_head;
+      end else if (!phase_active) begin
+        idle_head <= next_head;
+      end
 
       // Step the resync send
       case (send_state)

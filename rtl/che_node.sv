@@ -111,6 +111,7 @@ module che_node #(
   logic [29:0]  local_im;
   logic         local_head;
   logic         local_credit;
+  logic         next_head;
 
   // Synchronize the resets
   che_reset_sync u_core_reset_sync (
@@ -200,7 +201,8 @@ module che_node #(
     .local_valid         (local_valid),
     .local_index         (local_index),
     .local_head          (local_head),
-    .local_credit        (local_credit)
+    .local_credit        (local_credit),
+    .next_head           (next_head)
   );
 
   che_estimate_store u_estimate_store (
@@ -397,6 +399,7 @@ module che_node #(
     .local_im         (local_im),
     .local_head       (local_head),
     .local_credit     (local_credit),
+    .next_head        (next_head),
     .cfg_chain_head   (cfg_chain_head),
     .resync_request   (resync_request),
     .err_chain_index  (err_chain_index),

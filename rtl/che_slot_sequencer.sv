@@ -51,7 +51,10 @@ module che_slot_sequencer #(
   output logic         local_valid,
   output logic [8:0]   local_index,
   output logic         local_head,
-  input  logic         local_credit
+  input  logic         local_credit,
+
+  // Chain-head setting of the slot whose Gram phase comes next
+  output logic         next_head
 );
 
   import che_pkg::LOCAL_FIFO_DEPTH;
@@ -65,18 +68,15 @@ module che_slot_sequencer #(
   // Pilot input stage
   logic         ready_q;
   logic         ready_d;
+  logic         ready_head;
   logic         pilot_valid_q;
   logic         pilot_first_q;
+  logic         in_head;
   logic [383:0] input_data;
   logic         input_clk;
   logic [383:0] delay_data;
-
-  // Held beat while the hub stage waits for its frame
-  logic         in_hold;
-  logic         in_hold_first;
   logic         in_valid;
   logic         in_first;
-  logic         in_move;
 
   // Slot fill state
   logic         waiting;
@@ -95,6 +95,18 @@ module che_slot_sequencer #(
   logic [8:0]   beat_count;
   logic         beat_frame;
   logic         abandon;
+  logic         take_settings;
+
+  // Outcome of a beat taken at the pins now
+  logic         waiting_next;
+  logic [8:0]   count_next;
+  logic [1:0]   frame_full_next;
+  logic [1:0]   frame_free_next;
+  logic         xform_busy_next;
+  logic         xform_frame_next;
+  logic         first_waits;
+  logic         plain_waits;
+  logic         beat_waits;
 
   // Hub stage of the pilot write
   logic         h_pending;
@@ -108,7 +120,6 @@ module che_slot_sequencer #(
   logic [2:0]   issue_user;
   logic         frame_done;
   logic         h_pending_next;
-  logic         in_hold_next;
 
   // Frames and transform engine
   logic [1:0]            frame_full;
@@ -181,6 +192,11 @@ module che_slot_sequencer #(
   logic [LOCAL_LATENCY:1] local_head_pipe;
   logic [8:0]             local_count;
 
+  // Slots started and not yet in their Gram phase
+  logic [1:0]   phase_due;
+  logic         due_head;
+  logic         phase_begin;
+
   // Capture the pilot pins
   che_clock_gate u_input_gate (
     .clk         (clk),
@@ -199,20 +215,20 @@ module che_slot_sequencer #(
   end
 
   // Find the beat in the input stage
-  assign in_valid = (pilot_valid_q && ready_d) || in_hold;
-  assign in_first = in_hold ? in_hold_first : pilot_first_q;
-  assign in_move  = in_valid && !h_pending;
+  assign in_valid = pilot_valid_q && ready_d;
+  assign in_first = pilot_first_q;
 
-  // Classify the beat against the slot count
+  // Classify the beat against the slot count. pilot_ready admits a beat only
+  // while settings exist or CONFIG_VALID is 1, so every first beat starts a slot.
   assign start_ok   = cfg_valid || settings_exist;
-  assign slot_start = in_first && start_ok;
+  assign slot_start = in_valid && in_first;
   assign misplaced  = in_first && !waiting && (count != 9'd0);
   assign missing    = !in_first && !waiting && (count == 9'd0);
   assign normal     = !in_first && !waiting && (count != 9'd0);
-  assign accept     = slot_start || normal;
-  assign beat_count = slot_start ? 9'd0 : count;
+  assign accept     = in_first || normal;
+  assign beat_count = in_first ? 9'd0 : count;
   assign beat_frame = beat_count[6];
-  assign abandon    = in_move && misplaced;
+  assign abandon    = in_valid && misplaced;
 
   // Check the frames against the transform engine
   for (genvar f = 0; f < 2; f++) begin : g_frame
@@ -220,7 +236,7 @@ module che_slot_sequencer #(
   end
 
   // Issue the beat now or hold it in the hub stage
-  assign h_load      = in_move && accept;
+  assign h_load      = in_valid && accept;
   assign issue_new   = h_load && frame_writable[beat_frame];
   assign issue_held  = h_pending && frame_writable[tile_pilot_frame];
   assign issue       = issue_new || issue_held;
@@ -230,7 +246,6 @@ module che_slot_sequencer #(
   assign frame_done  = issue && (issue_index == 6'd63);
 
   assign h_pending_next = (h_pending && !issue_held) || (h_load && !frame_writable[beat_frame]);
-  assign in_hold_next   = in_valid && !in_move;
 
   // Copy the input stage one cycle later, one gate for each tile's share. The
   // lanes' hub gates then load a beat from here in the cycle after h_load,
@@ -260,13 +275,22 @@ module che_slot_sequencer #(
     end
   end
 
+  // Step the slot count
+  assign count_next   = h_load ? beat_count + 9'd1 : count;
+  assign waiting_next = slot_start ? 1'b0 : (waiting || (in_valid && missing));
+
+  // Find whether a beat taken at the pins now would wait in the hub stage next
+  // cycle, so that pilot_ready falls right behind it. The pins only choose
+  // between outcomes worked out from registers, to keep their path short.
+  assign first_waits = !frame_free_next[0];
+  assign plain_waits = !waiting_next && (count_next != 9'd0) && !frame_free_next[count_next[6]];
+  assign beat_waits  = pilot_first ? first_waits : plain_waits;
+
   // Count the slot beats and take the settings at each first beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q         <= 1'b0;
       ready_d         <= 1'b0;
-      in_hold         <= 1'b0;
-      in_hold_first   <= 1'b0;
       waiting         <= 1'b1;
       settings_exist  <= 1'b0;
       count           <= '0;
@@ -275,35 +299,33 @@ module che_slot_sequencer #(
       tile_pilot_valid <= 1'b0;
       err_pilot_first <= 1'b0;
     end else begin
-      ready_q          <= start_ok && !h_pending_next && !in_hold_next;
+      ready_q          <= start_ok && !h_pending_next && !(pilot_valid && ready_q && beat_waits);
       ready_d          <= ready_q;
-      in_hold          <= in_hold_next;
-      in_hold_first    <= in_first;
+      waiting          <= waiting_next;
+      count            <= count_next;
       h_pending        <= h_pending_next;
       tile_pilot_load  <= h_load;
       tile_pilot_valid <= issue;
-      err_pilot_first  <= in_move && (misplaced || missing);
-      if (in_move) begin
-        if (accept) begin
-          count <= beat_count + 9'd1;
-        end
-        if (slot_start) begin
-          waiting <= 1'b0;
-        end
-        if (missing) begin
-          waiting <= 1'b1;
-        end
-        if (slot_start && cfg_valid) begin
-          settings_exist <= 1'b1;
-        end
+      err_pilot_first  <= in_valid && (misplaced || missing);
+      if (slot_start) begin
+        settings_exist <= 1'b1;
       end
     end
   end
 
+  // Copy the settings at a first beat while CONFIG_VALID is 1, and always at
+  // the first one after a core reset, which pilot_ready admitted on the
+  // CONFIG_VALID of two cycles earlier. That slot takes CHAIN_HEAD from the
+  // same cycle, because a write that has cleared CONFIG_VALID since may have
+  // changed CHAIN_HEAD too. No threshold write can land in those two cycles.
+  assign take_settings = slot_start && (cfg_valid || !settings_exist);
+
   always_ff @(posedge clk) begin
-    if (in_move && slot_start && cfg_valid) begin
+    ready_head <= cfg_chain_head;
+    in_head    <= ready_head;
+    if (take_settings) begin
       fill_threshold <= cfg_threshold;
-      fill_head      <= cfg_chain_head;
+      fill_head      <= settings_exist ? cfg_chain_head : in_head;
     end
   end
 
@@ -314,6 +336,28 @@ module che_slot_sequencer #(
                  !(shift_valid && !shift_started && (shift_user == 3'd0) && held);
   assign move  = (xform_remaining == TIMER_BITS'(1));
 
+  // Fill, start and drop frames. An abandoned slot loses its unstarted frame.
+  always_comb begin
+    frame_full_next = frame_full;
+    if (frame_done) begin
+      frame_full_next[issue_frame] = 1'b1;
+    end
+    if (start) begin
+      frame_full_next[start_pointer] = 1'b0;
+    end
+    if (abandon && (count[8:6] != 3'd0)) begin
+      frame_full_next[!count[6]] = 1'b0;
+    end
+  end
+
+  // Find the frames free for a write next cycle
+  assign xform_busy_next  = start || (xform_remaining > TIMER_BITS'(1));
+  assign xform_frame_next = start ? start_pointer : xform_frame;
+
+  for (genvar f = 0; f < 2; f++) begin : g_frame_next
+    assign frame_free_next[f] = !frame_full_next[f] && !(xform_busy_next && (xform_frame_next == 1'(f)));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_full      <= '0;
@@ -322,6 +366,7 @@ module che_slot_sequencer #(
       tile_start      <= 1'b0;
     end else begin
       tile_start <= start;
+      frame_full <= frame_full_next;
 
       if (start) begin
         xform_remaining <= TIMER_BITS'(T_XFORM - 1);
@@ -330,17 +375,9 @@ module che_slot_sequencer #(
         xform_remaining <= xform_remaining - TIMER_BITS'(1);
       end
 
-      if (frame_done) begin
-        frame_full[issue_frame] <= 1'b1;
-      end
-      if (start) begin
-        frame_full[start_pointer] <= 1'b0;
-      end
-
-      // Drop the unstarted frame of an abandoned slot and restart at frame 0
+      // Restart an abandoned slot's users at frame 0
       if (abandon && (count[8:6] != 3'd0)) begin
-        frame_full[!count[6]] <= 1'b0;
-        start_pointer         <= 1'b0;
+        start_pointer <= 1'b0;
       end
     end
   end
@@ -573,6 +610,28 @@ module che_slot_sequencer #(
   assign local_valid = local_valid_pipe[LOCAL_LATENCY];
   assign local_head  = local_head_pipe[LOCAL_LATENCY];
   assign local_index = local_count;
+
+  // Track the slots whose Gram phase has not reached the merge. A slot counts
+  // from its first beat to its first local sum, and an abandoned slot gives its
+  // place to the new one. Two at most are due, because the estimate hold stops
+  // the later slot's transforms until the earlier slot's phase runs.
+  assign phase_begin = local_valid && (local_count == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_due <= '0;
+      next_head <= 1'b0;
+    end else begin
+      phase_due <= phase_due + 2'(slot_start && !misplaced) - 2'(phase_begin);
+      next_head <= settings_exist && ((phase_due == 2'd2) ? due_head : fill_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_start && !misplaced) begin
+      due_head <= fill_head;
+    end
+  end
 
   // Drive the tile reset through the lanes with the commands
   always_ff @(posedge clk) begin

@@ -54,10 +54,13 @@ module che_node_tb;
   string test_name;
   int seed;
   int errors;
+  int unexpected_entries;
   longint cycle;
   longint cfg_cycle;
 
   task automatic finish_run();
+    if (unexpected_entries > 0)
+      $display("%0d unexpected chain_out entries", unexpected_entries);
     print_verdict(errors == 0, errors);
     $finish;
   endtask
@@ -338,6 +341,11 @@ module che_node_tb;
   int settings_lock;
   bit valid_write_in_flight;
 
+  // Settings the node keeps until a clear of CONFIG_VALID lands
+  bit valid_clear_in_flight;
+  bit kept_head;
+  logic [23:0] kept_threshold [USERS];
+
   // Pilot sequencer model
   bit model_waiting;
   int model_count;
@@ -348,6 +356,7 @@ module che_node_tb;
   bit model_measure_slot;
   bit model_measure_latency;
   int model_lanes;
+  int marked_accepted;
 
   // Pilot queue
   typedef struct {
@@ -490,7 +499,7 @@ module che_node_tb;
       fail("a beat offered during reset was accepted");
       return;
     end
-    if (!copy_exists && !mirror_valid && !valid_write_in_flight)
+    if (!copy_exists && !mirror_valid && !valid_write_in_flight && !valid_clear_in_flight)
       fail("a beat was accepted with no settings");
     if (beat.first) begin
       if (!model_waiting && model_count != 0) begin
@@ -505,6 +514,11 @@ module che_node_tb;
         copy_head = mirror_head;
         for (int u = 0; u < USERS; u++)
           copy_threshold[u] = mirror_threshold[u];
+      end else if (valid_clear_in_flight) begin
+        copy_exists = 1'b1;
+        copy_head = kept_head;
+        for (int u = 0; u < USERS; u++)
+          copy_threshold[u] = kept_threshold[u];
       end
       model_head = copy_head;
       for (int u = 0; u < USERS; u++)
@@ -512,6 +526,7 @@ module che_node_tb;
       $display("beat 0 of vector slot %0d accepted at cycle %0d", beat.gslot, cycle);
       model_waiting = 1'b0;
       model_count = 1;
+      marked_accepted++;
       estimate_allowed = 1'b1;
       model_gslot = beat.gslot;
       model_first_beat = cycle;
@@ -657,7 +672,10 @@ module che_node_tb;
     longint latency;
     if (!out_block.active)
       if (!start_block()) begin
-        fail($sformatf("unexpected chain_out entry index %0d", chain_out_index));
+        // Count a stream of unexpected entries as its first few errors, so later errors still print
+        unexpected_entries++;
+        if (unexpected_entries <= 4)
+          fail($sformatf("unexpected chain_out entry index %0d", chain_out_index));
         return;
       end
     if (!out_block.resync && out_block.position == 0)
@@ -841,8 +859,8 @@ module che_node_tb;
       if (chain_out_valid)
         fail("chain_out_valid high during core reset");
     end
-    if (!ignore && !copy_exists && !mirror_valid && !valid_write_in_flight && pilot_ready &&
-        cycle > cfg_reset_cycle + 8)
+    if (!ignore && !copy_exists && !mirror_valid && !valid_write_in_flight && !valid_clear_in_flight &&
+        pilot_ready && cycle > cfg_reset_cycle + 8)
       fail("pilot_ready high with no settings after a core reset");
 
     // Pilot handshake
@@ -1379,12 +1397,15 @@ module che_node_tb;
     reg_busy = 1'b0;
     settings_lock = LOCK_FREE;
     valid_write_in_flight = 1'b0;
+    valid_clear_in_flight = 1'b0;
+    kept_head = 1'b0;
     mirror_valid = 1'b0;
     mirror_head = 1'b0;
     copy_head = 1'b0;
     for (int u = 0; u < USERS; u++) begin
       mirror_threshold[u] = '0;
       copy_threshold[u] = '0;
+      kept_threshold[u] = '0;
       model_threshold[u] = '0;
     end
     model_head = 1'b0;
@@ -1403,6 +1424,7 @@ module che_node_tb;
     lane_maps = 0;
     lane_next = -1;
     model_lanes = 0;
+    marked_accepted = 0;
     last_complete_lanes = 0;
     pilot_gap_percent = 0;
     lane_rotation = 1;
@@ -1418,6 +1440,7 @@ module che_node_tb;
     phase_first_out = 0;
     entries_checked = 0;
     resync_blocks_checked = 0;
+    unexpected_entries = 0;
     phases_total = 0;
     slots_abandoned = 0;
     slots_dropped_beats = 0;
@@ -1858,6 +1881,312 @@ module che_node_tb;
     check_status("after clearing CHAIN_CREDIT_ERROR");
   endtask
 
+  // Bounded waits that fail and let the run go on
+  localparam int PHASE_LIMIT = 6000;
+
+  task automatic wait_phases(input int count, input string what);
+    longint start;
+    start = cycle;
+    while (phases_done < count && cycle - start < PHASE_LIMIT)
+      @(posedge clk);
+    if (phases_done < count)
+      fail($sformatf("no Gram phase for %s within %0d cycles", what, PHASE_LIMIT));
+  endtask
+
+  task automatic wait_marked_beat(input int count, input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (marked_accepted < count && cycle - start < limit)
+      @(posedge clk);
+    if (marked_accepted < count)
+      fail($sformatf("%s not accepted within %0d cycles", what, limit));
+  endtask
+
+  // Zeroing user 0 must change entry 0 of the slot, or a threshold taken from the wrong slot goes unseen
+  function automatic void check_user_zero_matters(input int gslot);
+    Phase kept;
+    Phase cleared;
+    zeroed_t user_zero;
+    kept = new();
+    cleared = new();
+    user_zero = '0;
+    user_zero[0] = '1;
+    local_sums(kept, gslot, -1);
+    local_sums(cleared, gslot, -1, -1, -1, user_zero);
+    if (kept.local_re[0] == cleared.local_re[0])
+      fail($sformatf("bench: zeroing user 0 leaves entry 0 of vector slot %0d unchanged", gslot));
+  endfunction
+
+  // Count the beats accepted from a marked beat until pilot_ready first falls
+  task automatic count_ready_run(output int taken);
+    int waited;
+    taken = 0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("a marked beat was not accepted within 2000 cycles");
+        return;
+      end
+    end while (!(pilot_valid && pilot_ready && pilot_first));
+    taken = 1;
+    forever begin
+      @(posedge clk);
+      if (!pilot_valid) begin
+        fail("bench: the pilot source paused before pilot_ready fell");
+        return;
+      end
+      if (!pilot_ready)
+        return;
+      taken++;
+    end
+  endtask
+
+  // pilot_ready with an idle engine, and a threshold write just after a misplaced marked beat. Each
+  // round flips THRESHOLD[0] between 0 and 0xFFFFFF, so a write that lands in the marked slot changes
+  // the user 0 taps of that slot.
+  task automatic test_ready_limit();
+    int lowest [3];
+    int flat_base;
+    int taken;
+    int marked;
+    longint accepted_at;
+    longint offset;
+    logic [23:0] zeros [USERS];
+    logic [23:0] value;
+    logic [31:0] rdata;
+    bit done;
+    lowest = '{5, 11, 18};
+    flat_base = case_base[FLAT];
+    check_user_zero_matters(flat_base);
+    check_user_zero_matters(flat_base + 1);
+    reset_both();
+    for (int u = 0; u < USERS; u++)
+      zeros[u] = '0;
+    write_thresholds(zeros, 1'b1);
+
+    for (int round = 0; round < 3; round++) begin
+      $display("ready_limit: round %0d, beats 0 to %0d and then a marked beat, engine idle (cycle %0d)", round,
+               READY_BEATS - 1, cycle);
+      marked = marked_accepted;
+      push_slot(flat_base + round % 2, 0, READY_BEATS - 1);
+      push_slot(flat_base + (round + 1) % 2);
+
+      // Count the beats taken before pilot_ready falls
+      count_ready_run(taken);
+      $display("ready_limit: pilot_ready fell after %0d beats of the slot", taken);
+      if (taken > READY_BEATS)
+        fail($sformatf("pilot_ready fell after %0d beats of a slot with an idle engine, at most %0d allowed",
+                       taken, READY_BEATS));
+      else if (taken < READY_BEATS - 1)
+        fail($sformatf("pilot_ready fell after %0d beats, before both frames were full", taken));
+
+      // Request the write at the first cfg_clk edge at least the round's offset after the marked beat
+      wait_marked_beat(marked + 2, 2000, "the misplaced marked beat");
+      accepted_at = model_first_beat;
+      do begin
+        next_cfg_cycle();
+        offset = cycle + 1 - accepted_at;
+      end while (offset < lowest[round]);
+      value = (mirror_threshold[0] == '0) ? 24'hFF_FFFF : 24'h00_0000;
+      $display("ready_limit: marked beat accepted in cycle %0d, THRESHOLD[0] = %06h requested %0d cycles later",
+               accepted_at, value, offset);
+      reg_access(1'b1, ADDR_THRESHOLD, {8'h00, value}, rdata, done, 1'b1);
+      if (!done)
+        fail("write of THRESHOLD[0] did not complete");
+      wait_phases(round + 1, "the slot of the misplaced marked beat");
+    end
+    wait_until(QUIET, 0, "the ready limit rounds");
+    check_status("after the ready limit rounds");
+  endtask
+
+  // Clear CONFIG_VALID, the first step of a settings change, and offer beat 0 so many cycles after
+  // reg_req rises. With no offer, return the cycle in which pilot_ready falls instead.
+  task automatic clear_config_valid(input int offer_at, input int gslot, output int fell_after);
+    logic [31:0] rdata;
+    bit done;
+    kept_head = mirror_head;
+    for (int u = 0; u < USERS; u++)
+      kept_threshold[u] = mirror_threshold[u];
+    valid_clear_in_flight = 1'b1;
+    fell_after = -1;
+    fork
+      begin
+        reg_access(1'b1, ADDR_CONTROL, 32'h2, rdata, done);
+        if (!done)
+          fail("write of CONTROL = 2 did not complete");
+      end
+      begin
+        wait (reg_req === 1'b1);
+        wait (reg_ack === 1'b1);
+        valid_clear_in_flight = 1'b0;
+      end
+      begin
+        // Count from the first clk edge that finds reg_req high
+        wait (reg_req === 1'b1);
+        @(posedge clk);
+        if (offer_at > 0) begin
+          repeat (offer_at - 2) @(posedge clk);
+          #(clk_period_ns / 4.0);
+          push_slot(gslot);
+        end else
+          for (int n = 1; n <= 200 && fell_after < 0; n++) begin
+            @(posedge clk);
+            if (!pilot_ready)
+              fell_after = n;
+          end
+      end
+    join
+  endtask
+
+  // Beat 0 against the clear of CONFIG_VALID after a core reset, offered from three cycles before the
+  // cycle in which pilot_ready falls to one after it. The settings change then gives user 0 the other
+  // threshold, so the slot shows which settings its beat 0 copied.
+  task automatic test_config_clear();
+    int fell_after;
+    int unused;
+    int offer_at;
+    int marked;
+    int early;
+    int late;
+    int flat_base;
+    bit taken_early;
+    logic [23:0] value;
+    flat_base = case_base[FLAT];
+    check_user_zero_matters(flat_base);
+    check_user_zero_matters(flat_base + 1);
+    reset_both();
+
+    // Find where pilot_ready falls with no beat offered
+    $display("config_clear: CONTROL = 3, then CONTROL = 2 with no beat offered (cycle %0d)", cycle);
+    reg_write_check(ADDR_CONTROL, 32'h3);
+    wait_cycles(40);
+    clear_config_valid(0, 0, fell_after);
+    if (fell_after < 0) begin
+      fail("pilot_ready stayed high after CONFIG_VALID was cleared with no settings copied");
+      return;
+    end
+    $display("config_clear: pilot_ready fell %0d cycles after reg_req rose", fell_after);
+
+    early = 0;
+    late = 0;
+    for (int step = 0; step < 5; step++) begin
+      offer_at = fell_after - 3 + step;
+      core_reset_pulse(RESET_CYCLES);
+      reg_write_check(ADDR_CONTROL, 32'h3);
+      wait_cycles(40);
+      $display("config_clear: core reset, then CONTROL = 2 and beat 0 %0d cycles after reg_req (cycle %0d)",
+               offer_at, cycle);
+      marked = marked_accepted;
+      clear_config_valid(offer_at, flat_base + step % 2, unused);
+      taken_early = marked_accepted > marked;
+      if (taken_early) begin
+        early++;
+        $display("config_clear: beat 0 accepted in cycle %0d, before reg_ack", model_first_beat);
+      end else
+        late++;
+
+      // Finish the settings change with the other threshold for user 0
+      value = (mirror_threshold[0] == '0) ? 24'hFF_FFFF : 24'h00_0000;
+      reg_write_check(ADDR_THRESHOLD, {8'h00, value});
+      reg_write_check(ADDR_CONTROL, 32'h3);
+      wait_marked_beat(marked + 1, 200, "beat 0 after CONFIG_VALID was set again");
+      if (!taken_early && marked_accepted > marked)
+        $display("config_clear: beat 0 accepted in cycle %0d, after CONFIG_VALID was set again", model_first_beat);
+      wait_phases(1, $sformatf("the slot whose beat 0 was offered %0d cycles after reg_req", offer_at));
+    end
+    $display("config_clear: beat 0 taken before the clear in %0d slots, after CONFIG_VALID returned in %0d",
+             early, late);
+    if (early == 0 || late == 0)
+      fail("bench: the offsets did not reach both sides of the clear");
+    wait_until(QUIET, 0, "the last settings change");
+    check_status("after the settings changes");
+  endtask
+
+  // One entry for a head to drop: a marker with zero delta, or a Gram index with a random delta
+  task automatic push_dropped(input logic [8:0] index);
+    UpBlock block;
+    block = new(BLOCK_JUNK, 1);
+    block.index[0] = index;
+    block.delta[0] = (index == MARKER) ? 64'd0 : {$urandom(), $urandom()};
+    up_blocks.push_back(block);
+  endtask
+
+  task automatic check_credits_home(input string what);
+    $display("idle_head: %s, the upstream side holds %0d of %0d credits (cycle %0d)", what, up_credits, CREDITS,
+             cycle);
+    if (up_send_block < up_blocks.size() || up_credits != CREDITS)
+      fail($sformatf("%s: the upstream side holds %0d of %0d credits", what, up_credits, CREDITS));
+  endtask
+
+  // A chain head with no Gram phase running drops what reaches chain_in and returns its credits
+  task automatic test_idle_head();
+    int flat_base;
+    int sent;
+    int markers;
+    int idle_sent;
+    longint start;
+    longint phase_end;
+    flat_base = case_base[FLAT];
+    reset_both();
+    write_settings(flat_base, 1'b1);
+    push_slot(flat_base);
+    wait_until(PHASES_DONE, 1, "the first head slot");
+
+    // Send one marker 200 cycles after the phase
+    wait_cycles(200);
+    $display("idle_head: marker 200 cycles after the Gram phase (cycle %0d)", cycle);
+    push_dropped(MARKER);
+    wait_cycles(400);
+    check_credits_home("400 cycles after the marker");
+
+    // Send the rest of an upstream resync
+    $display("idle_head: entries 0 to 287 after the marker (cycle %0d)", cycle);
+    for (int e = 0; e < ENTRIES; e++)
+      push_dropped(9'(e));
+    wait_cycles(ENTRIES + 100);
+    check_credits_home("100 cycles after the last of 288 entries could be sent");
+
+    // Send plain entries to the idle head
+    $display("idle_head: 30 entries with indices 0 to 29 (cycle %0d)", cycle);
+    for (int e = 0; e < 30; e++)
+      push_dropped(9'(e));
+    wait_cycles(400);
+    check_credits_home("400 cycles after 30 entries");
+
+    // Send markers and entries 5 to 30 cycles apart through the next head slot and 100 cycles beyond
+    write_settings(flat_base + 1, 1'b1);
+    push_slot(flat_base + 1);
+    $display("idle_head: markers and entries 5 to 30 cycles apart through the next head slot (cycle %0d)", cycle);
+    sent = 0;
+    markers = 0;
+    idle_sent = 0;
+    start = cycle;
+    phase_end = -1;
+    while (phase_end < 0 || cycle < phase_end + 100) begin
+      wait_cycles($urandom_range(30, 5));
+      if ($urandom_range(2, 0) == 0) begin
+        push_dropped(MARKER);
+        markers++;
+      end else
+        push_dropped(9'($urandom_range(ENTRIES - 1, 0)));
+      sent++;
+      if (!out_block.active)
+        idle_sent++;
+      if (phase_end < 0 && phases_done >= 2)
+        phase_end = previous_last_out;
+      if (cycle - start > PHASE_LIMIT) begin
+        fail("no Gram phase for the second head slot");
+        break;
+      end
+    end
+    $display("idle_head: %0d entries sent, %0d of them markers, %0d while no merged entry was due", sent, markers,
+             idle_sent);
+    wait_quiet("the entries sent to a head");
+    check_status("after the entries sent to a head");
+  endtask
+
   // Watchdog
   initial begin
     #(watchdog_ns(40));
@@ -1883,6 +2212,9 @@ module che_node_tb;
       "registers": test_registers();
       "resets": test_resets();
       "credits": test_credits();
+      "ready_limit": test_ready_limit();
+      "config_clear": test_config_clear();
+      "idle_head": test_idle_head();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d entries and %0d resync blocks checked, %0d register transfers, %0d credits from the node",

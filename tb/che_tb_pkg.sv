@@ -13,6 +13,9 @@ package che_tb_pkg;
   localparam int CREDIT_WAIT = 64;
   localparam logic [8:0] MARKER = 9'd511;
 
+  // Beats of a slot that an idle engine takes before pilot_ready falls: two frames and one waiting beat
+  localparam int READY_BEATS = 2 * SUBCARRIERS + 1;
+
   // Clock periods and minimum reset lengths
   localparam real CLK_PERIOD_NS = 0.8138;
   localparam real CFG_PERIOD_NS = 10.0;
