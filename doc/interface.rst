@@ -173,14 +173,13 @@ the following:
 
 * ``rst_n`` is not asserted.
 * Settings exist. Either the first beat of a slot has copied them since the
-  core reset, or CONFIG_VALID is 1 now.
-* The hub's input stage is empty, or its beat is written into its frame in
-  this cycle. User u writes frame ``u % 2``, which is busy while the
-  transform of an earlier user still owns it.
+  core reset, or CONFIG_VALID was 1 in the previous cycle.
+* No accepted beat waits for its frame. User u writes frame ``u % 2``, which
+  is busy while the transform of an earlier user still owns it.
 
 A beat whose frame is still busy is accepted into the hub's input stage and
-waits there until the frame is free, and ``pilot_ready`` stays low while it
-waits. This is how a slot's beat 0 (and a beat 0 after a misplaced
+waits there until the frame is free, and ``pilot_ready`` is low from the
+next cycle while it waits. This is how a slot's beat 0 (and a beat 0 after a misplaced
 ``pilot_first``) is taken while the last users of the previous slot are still
 in the engine. Frames fill at one beat per cycle while they are free, so
 ``pilot_ready`` falls after at most 129 beats of a slot and then follows the
@@ -312,25 +311,32 @@ is ignored and acknowledged. Bits not listed read 0 and ignore writes.
      - ``cfg_rst_n``
      - When 1, the settings are complete and are copied at the first beat of
        each slot. When 0, each slot keeps the last copied settings. After a
-       core reset no beat is accepted until it is 1.
+       core reset no beat is accepted until it is 1, and the first beat 0
+       accepted copies the settings (specification, section Settings).
    * - CONTROL.CHAIN_HEAD
      - RW
      - 0
      - ``cfg_rst_n``
-     - When 1, the node is the head of its chain. It merges zero in place of
-       upstream deltas and drops what arrives on ``chain_in``.
+     - When 1, the node is the head of its chain for each slot that copies
+       it. A head merges zero in place of upstream deltas and drops what
+       arrives on ``chain_in`` (specification, section Index check and
+       merge).
    * - COMMAND.RESYNC
      - WO
      -
      -
-     - Writing 1 at a node with CHAIN_HEAD = 1 sets RESYNC_PENDING. Writing
-       0, or writing at a node with CHAIN_HEAD = 0, has no effect.
+     - Writing 1 while the register CONTROL.CHAIN_HEAD is 1, whatever the
+       copied slot settings, sets RESYNC_PENDING. Writing 0, or writing while
+       the register is 0, has no effect.
    * - STATUS.PILOT_FIRST_ERROR
      - W1C
      - 0
      - ``rst_n``
      - Sticky. A beat with ``pilot_first`` came at a nonzero count, or a beat
-       without it came at count 0.
+       without it came at count 0. In a chain, the node's later Gram phases
+       are then paired with a different upstream slot. Only a shared core
+       reset with aligned front ends (section Core reset of a chain) realigns
+       them.
    * - STATUS.CHAIN_INDEX_ERROR
      - W1C
      - 0
@@ -404,7 +410,9 @@ reset of one domain alone leaves the other running:
   chain index.
   The next slot reads zero as old estimates and as G. The configuration
   registers keep their values, and no slot settings exist until the first
-  beat 0 that is accepted with CONFIG_VALID = 1.
+  beat 0 is accepted, which ``pilot_ready`` allows only once CONFIG_VALID
+  is 1. Until then the node handles
+  ``chain_in`` as a non-head, whatever CONTROL.CHAIN_HEAD holds.
 * ``cfg_rst_n`` alone clears CONTROL and the thresholds and the handshake
   state on both sides of the crossing. The core keeps the settings it has
   copied, so slots go on with them until you write new settings and set
@@ -465,8 +473,8 @@ outcome.
      - Handled as usual until the synchronized reset reaches the port
        registers, and then lost with the rest of the core state. The port
        outputs take their reset values at most 4 ``clk`` cycles after
-       ``rst_n`` falls at the pin and keep them at least 3 cycles after it
-       rises.
+       ``rst_n`` falls at the pin and keep them until edge 2, where edge 0 is
+       the first ``clk`` edge at which ``rst_n`` is high at the pin.
    * - Chain entries while ``rst_n`` is asserted
      - Ignored, and no credit is returned for them. Under the shared reset
        the upstream node holds no credit then, so none are sent.
@@ -504,7 +512,13 @@ outcome.
      - Sets CHAIN_INDEX_ERROR and is used as the expected entry, with its
        zero delta.
    * - Any entry, marker or not, that reaches a head
-     - Dropped without an index check, and its credit is returned.
+     - Dropped without an index check, and its credit is returned. Because
+       entries that arrive while a head's Gram phase runs are dropped, after
+       CHAIN_HEAD is cleared the upstream node must not send before the
+       node's last head phase has sent entry 287.
+   * - An entry that arrives within 4 cycles after a first beat is accepted
+       whose slot has another chain-head setting than the slot before
+     - Handled under either setting. The order is free.
    * - Beats around ``pilot_first``
      - As in the table of the section Pilot interface.
 
@@ -518,10 +532,11 @@ nodes at beat 0 of one common slot after a shared core reset, so that the
 first accepted ``pilot_first`` of every node belongs to the same slot.
 
 Edges are counted from the first ``clk`` edge at which ``rst_n`` is high at a
-node's pin (edge 0). The node counts pulses on ``chain_out_credit`` from edge
-2, once its two synchronizer stages have let go. As a receiver it puts its
-first credit on ``chain_in_credit`` at edge 68, after CREDIT_WAIT and the
-pipeline to the west edge. When the downstream node is released d cycles
+node's pin (edge 0). A pulse at edge k is the one that edge k samples. The
+node counts pulses on ``chain_out_credit`` from edge 2, once its two
+synchronizer stages have let go. As a receiver it puts its first credit on
+``chain_in_credit`` at edge 68, after CREDIT_WAIT and the pipeline to the west
+edge. When the downstream node is released d cycles
 before its upstream node, that first credit reaches the upstream node at its
 own edge 68 - d, so every credit is counted while d is at most 66. When the
 upstream node is released first, it holds no credit and sends nothing until

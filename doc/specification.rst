@@ -274,7 +274,7 @@ and waits there until frame 0 frees, when user 6 of slot n finishes. The rest
 of user 0 then waits in frame 0 until user 7 has finished. The node completes
 one slot every 8 x T_XFORM cycles (3,712, or about 2,200 with the estimate hold
 below), and the time from beat 0 to entry 287 grows to about 4,940 with one
-butterfly (printed as ``slot_beat0_cycles`` by the workload run) or about 2,830
+butterfly (printed as ``slot_beat0_cycles`` by the workload run) or about 3,055
 with two. The waiting is queueing behind the previous slot and not part of its
 update, so the slot figure below starts at the later of beat 0 and the previous
 slot's entry 287.
@@ -369,9 +369,15 @@ expected index.
 
 Entry e of the slot in its Gram phase merges the upstream entry at the buffer
 head with the local sum at the FIFO head when a downstream credit is in hand.
-A chain head uses zero in place of the upstream entry and ignores
-``chain_in``. Entries that reach a head are dropped without an index check,
-and their credits are returned.
+The Gram phase of a slot whose chain-head setting is 1 (a head phase) uses
+zero in place of the upstream entry. The node is a head for ``chain_in`` while
+a head phase runs or, with no Gram phase running, while the slot whose Gram
+phase comes next has a chain-head setting of 1. That slot is the oldest
+started slot whose first local sum has not reached the merge, or with none
+the most recently started one. A new slot's setting governs ``chain_in`` from
+3 to 4 cycles after its first beat is accepted. Entries that reach a head,
+markers included, are dropped without an index check, and their credits are
+returned.
 
 Resync
 ~~~~~~
@@ -380,8 +386,9 @@ Resync replaces the deltas of one slot with the stored partial Gram of every
 node, so that a chain can rebuild its sums. It travels in the chain stream, so
 every node cuts at the same slot.
 
-* Writing 1 to COMMAND.RESYNC at a head sets RESYNC_PENDING. A non-head node
-  ignores the command.
+* Writing 1 to COMMAND.RESYNC sets RESYNC_PENDING while the register
+  CONTROL.CHAIN_HEAD is 1, whatever the copied slot settings. Otherwise the
+  command has no effect.
 * A node with RESYNC_PENDING, at the start of its next Gram phase and before
   that phase's first merged entry, sends the marker (index 511, zero delta),
   then G[0..287] of its current copy with indices 0 to 287, and then runs the
@@ -445,7 +452,9 @@ thresholds into the settings of that slot if CONFIG_VALID is 1. If it is 0 the
 slot keeps the last copied settings, so you can clear CONFIG_VALID, rewrite
 the thresholds and chain head, and set CONFIG_VALID last without any slot
 seeing half a change. After a core reset nothing has been copied, and no beat
-is accepted until CONFIG_VALID is 1.
+is accepted until CONFIG_VALID is 1. The first beat 0 accepted after a core
+reset always copies the settings, with CHAIN_HEAD as it stood in the cycle
+before the beat was at the pins, even if CONFIG_VALID has been cleared since.
 
 Settings travel with their slot. The thresholds used by the transforms of a
 user, and the chain-head setting that the Gram phase of the slot uses and
