@@ -120,3 +120,4 @@ H3,2026-12-26,che_node,b4f7931,hand-off,-103.5,,1.0,,,,,"N42 final database (SN5
 N43,2026-12-26,che_node,b4f7931,repair route,-53.4,-567.4,5.2,,3,,,"second repair round, full detailed route 1 h 30 min on 14 threads: 41,266, 10,024 ... 3 markers; extraction: 28 setup endpoints, worst u_delta_tree.column_im[15] into pair_im[25]; hold +19.3 SS / +5.2 FF; 480 slew, 4 capacitance"
 N43,2026-12-26,che_node,b4f7931,vt recovery,-53.4,,5.2,,,,50037,"top SLVT 0.5%, LVT 36.5%, RVT 63.0%; leakage at TT 0.863 -> 0.826 mW in the flow"
 SN6,2026-12-26,che_node,b4f7931,sign-off,-53.4,,5.7,,115,,,"SIGNOFF OPEN, 23 checks pass (IR VDD 1.18% VSS 1.55%, die area, hold); open: setup on 25 endpoints of the delta tree, corner spacing beside held clock nets (deck 36 M2.S.6, 64 M3.S.6), one short, port skew 45.8 ps on one register, 20 clock pins at TT, 479 slew and 4 capacitance pins; leakage 0.831 mW"
+V7,2026-12-26,che_node,e55a31c,bench,,,,,,,,"ready_limit, config_clear and idle_head fail on cb0075f's RTL (130 beats; beat 0 lost at offsets 27 and 28; 289 entries after a marker, 0 of 16 credits home) and pass on e55a31c; 14 bench runs, coverage 100%, mutants 27 of 30 and 19 of 20, mutant proofs 8 of 8"

@@ -587,3 +587,62 @@ the node is too large.
 Not covered here: the miters start both copies from a common state of zeros,
 and the protocol proofs start from the first reset. The proofs hold
 ``scan_mode`` low, so scan shift is not covered.
+
+Run V7: pilot input, settings copy and an idle head
+---------------------------------------------------
+
+Three defects at the top, each with a bench run of its own in
+``designs/che_node.json`` (commit e55a31c):
+
+* ``ready_limit``: with an idle engine and a source valid in every cycle,
+  ``pilot_ready`` stayed high for 130 beats, because the sequencer set it from
+  the beat already in its input stage. The 130th beat was held there and
+  classified only when the hub stage let go of beat 128, so a register write
+  whose ``reg_req`` rose after a misplaced first beat reached that beat's slot.
+  ``pilot_ready`` now looks at the beat at the pins, and every beat is
+  classified in the cycle after its acceptance.
+* ``config_clear``: a beat 0 offered as the clear of CONFIG_VALID took effect
+  was accepted under the old value and classified under the new one, and
+  dropped. An accepted beat 0 now always starts its slot.
+* ``idle_head``: a head with no Gram phase running learnt nothing of its own
+  setting, since the merge read it from the local-sum FIFO alone. A marker then
+  started a resync (289 entries on ``chain_out``) and plain entries kept their
+  credits. The merge now uses the running phase's flag, else the setting of the
+  slot whose Gram phase comes next.
+
+Each run was made on the RTL before the mend (that of commit cb0075f, with the
+new bench) and after it, by ``signoff run signoff/che_node.toml --only
+bench`` (before) and ``--only lock,design,bench,coverage`` (after):
+
+.. table:: New bench runs before and after the mend
+
+   ============  =======================================  ==========================
+   run           before                                   after
+   ============  =======================================  ==========================
+   ready_limit   130 beats in each round, entry 0 of the  129 beats in each round,
+                 marked slot zeroed                       0 mismatches
+   config_clear  no Gram phase for beat 0 offered 27 and  4 slots take the old
+                 28 cycles after ``reg_req``              settings, 1 the new ones
+   idle_head     289 unexpected ``chain_out`` entries,    16 of 16 credits home
+                 0 of 16 credits home after 30 entries    after each probe
+   ============  =======================================  ==========================
+
+The lines of the runs before the mend::
+
+   ERROR at cycle 305: pilot_ready fell after 130 beats of a slot with an idle engine, at most 129 allowed
+   ERROR at cycle 11088: no Gram phase for the slot whose beat 0 was offered 27 cycles after reg_req within 6000 cycles
+   ERROR at cycle 5713: 400 cycles after 30 entries: the upstream side holds 0 of 16 credits
+
+After the mend the bench passes all 14 runs and coverage stays at 100% of lines
+and branches. The workload figures are unchanged (slot 4,145 cycles, Gram phase
+288, chain pass-through 5). The node's mutants stay at 27 of 30 and 19 of 20 in
+control logic, with the same four survivors, and ``make mutant-proofs`` proves
+them again (8 of 8). ``make two-node-reset`` passes its 7 cases and ``make
+xprop`` finds no unknown output. A scratch copy built with BUTTERFLIES = 2 also
+failed the three runs before the mend and passed them after; it is not in the
+repository.
+
+Not covered: a ``cfg_rst_n`` within two cycles of the first beat 0 after a core
+reset still gives that slot zero thresholds with the old chain-head setting. The
+bench's runs now take 74 s in all (54 s before), over the 40 s at which the
+sign-off command notes that gatesim and mutants grow slow.
