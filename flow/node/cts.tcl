@@ -27,6 +27,39 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_point $pin] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+proc split_gates {pins size reach} {
+  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set groups {}
+  set group {}
+  foreach entry [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $axis]}]] {
+    lassign $entry pin position
+    if {[llength $group] && ([llength $group] >= $size || $position - $start > $reach)} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set start $position
+    }
+    lappend group $pin
+  }
+  lappend groups $group
+  return $groups
+}
+
 # Take every sink off the clock port's net
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
@@ -175,6 +208,42 @@ lappend clock_nets [[[$block findBTerm cfg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load -macro_clustering_max_diameter 50 -macro_clustering_size 10
+detailed_placement
+
+# Split the leaves that run far along a row
+# The pilot input registers lie along the south band, and one leaf of their
+# gate's tree reached 177 um from one BUFx8 (run SN6: 83.4 ps of clock slew at TT
+# and 45.8 ps of port skew at that leaf's far end). The sinks of a leaf that spans
+# more than the limit are cut along its long axis into groups of at most the
+# reach, each driven by a BUFx4 at its centre from the old leaf net.
+set leaf_limit 100.0
+set leaf_reach 60.0
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] < 2} continue
+  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span <= $leaf_limit} continue
+  set part 0
+  foreach group [split_gates $pins [llength $pins] $leaf_reach] {
+    set part_net [clock_buffer BUFx4_ASAP7_75t_L [$net getName]_part_[incr part] {*}[pins_centre $group] $net]
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $part_net
+    }
+  }
+  puts [format "leaf %s: %d sinks over %.1f um split into %d parts" [$net getName] [llength $pins] $span $part]
+  incr split_leaves
+}
+puts "$split_leaves leaves split"
 detailed_placement
 
 # Time the distribution on placement estimates
@@ -466,38 +535,6 @@ proc unit_chain_nets {name} {
     lappend nets [[$inst findITerm Y] getNet]
   }
   return $nets
-}
-proc pins_centre {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_point $pin] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-}
-proc split_gates {pins size reach} {
-  set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
-  set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set groups {}
-  set group {}
-  foreach entry [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] $axis]}]] {
-    lassign $entry pin position
-    if {[llength $group] && ([llength $group] >= $size || $position - $start > $reach)} {
-      lappend groups $group
-      set group {}
-    }
-    if {![llength $group]} {
-      set start $position
-    }
-    lappend group $pin
-  }
-  lappend groups $group
-  return $groups
 }
 proc gates_lateness {pins} {
   set late -1e9
