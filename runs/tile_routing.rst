@@ -640,3 +640,44 @@ cells placed             50,874                     51,057
 The margin of 25 ps on the data ports holds in ``slack`` (30 of 30 items), and the
 tile's mean clock arrival at its registers is 280.2 ps at SS, 205.9 ps at TT and
 165.4 ps at FF.
+
+T15: the scan enable timed in the shift mode
+--------------------------------------------
+
+The shift mode held ``scan_en`` at 1 by case analysis and the functional mode
+at 0, so no mode timed a path from ``scan_en``, and the repair stage's hold
+repair, which reads the functional constraints, saw no shift path. The shift
+constraints now leave ``scan_en`` free at the port budget of ``che_tile.sdc``,
+so each flip-flop's scan enable, scan input and functional input are all timed
+at the shift clock. The repair stage lifts the case analysis on ``scan_en`` and
+``scan_mode`` for its hold repair, as the node's does, and the tile's timing
+views are written without the case analysis on ``scan_en``, so that the node can
+time its scan enable into the tile (commit cb0075f). The SS view now has
+``scan_en`` checks (setup 226.3 ps, hold 42.6 ps against ``clk``).
+
+T15 rebuilds the tile from synthesis on a new machine (``make tile-gds
+tile-views tile-sdc THREADS=8``). Every stage came out as in T14: 3,465 hold
+buffers at the clock tree, 84 at global routing, 77 in the repair stage, and the
+same Vt mix (SLVT 0.2%, LVT 4.3%, RVT 95.5% of 51,057 cells). The shift mode's
+hold with ``scan_en`` free was +10.6 ps at FF before recovery and +12.8 ps
+after, so the repair had no shift path to mend. Detailed routing took 75
+minutes and the repair stage 81 minutes, beside the node's bench and mutant
+runs, and both ended with 0 markers.
+
+Run ST12 (``signoff run signoff/che_tile.toml -j 4 --record``) on T15 ends
+SIGNOFF PASS with 26 checks passed:
+
+=======================  =========================  =========================
+figure                   ST11 on T14                ST12 on T15
+=======================  =========================  =========================
+setup at SS, functional  +10.6 ps                   +10.6 ps
+setup at SS, shift       (``scan_en`` held)         +3,415.3 ps
+hold (worst, FF)         +11.6 ps                   +11.6 ps, both modes
+timed endpoints          28,594                     35,646
+exceptions               4                          3
+IR drop                  0.293%                     0.293%
+leakage at TT            0.0142 mW                  0.0142 mW
+=======================  =========================  =========================
+
+The 7,052 new endpoints are the flip-flops' scan enables, and the exception
+that went is the shift mode's case analysis on ``scan_en``.
