@@ -129,6 +129,24 @@ ps, hand-off 119.79 ps). The means of ``clk`` at T14's 7,052 registers are
 302.8 ps late and 257.7 ps early at SS and 177.6 and 153.1 ps at FF in the
 functional mode.
 
+Run H4 on the tile of run T15
+-----------------------------
+
+Run H4 repeats the check on T15's final database (``make handoff-check-tile
+THREADS=4``), whose shift mode now times ``scan_en`` as data. The six files read
+alone, and every figure lies within 2 ps of the flow:
+
+::
+
+   handoff_timing che_tile func ss: PASS, every figure within 2.0 ps (widest 1.57 ps)
+   handoff_timing che_tile shift ss: input_setup  flow  3433.07 ps, hand-off  3433.08 ps, difference  +0.01 ps, same
+   handoff_timing che_tile shift ff: PASS, every figure within 2.0 ps (widest 0.12 ps)
+   handoff_check che_tile: PASS
+
+The functional figures are T14's. The shift mode's input setup at SS is now the
+scan enable's path (3,433.1 ps, against 3,700.4 ps of setup in H2, when the
+mode held ``scan_en`` at 1).
+
 Run H3 on the node of run N42
 -----------------------------
 

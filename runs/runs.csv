@@ -123,3 +123,4 @@ SN6,2026-12-26,che_node,b4f7931,sign-off,-53.4,,5.7,,115,,,"SIGNOFF OPEN, 23 che
 V7,2026-12-26,che_node,e55a31c,bench,,,,,,,,"ready_limit, config_clear and idle_head fail on cb0075f's RTL (130 beats; beat 0 lost at offsets 27 and 28; 289 entries after a marker, 0 of 16 credits home) and pass on e55a31c; 14 bench runs, coverage 100%, mutants 27 of 30 and 19 of 20, mutant proofs 8 of 8"
 T15,2026-12-26,che_tile,2cb85d2,GDS,10.6,0.0,11.6,0,0,,51057,"cb0075f flow: scan_en timed in the shift mode, hold repair with the scan controls free, views keep scan_en's checks; rebuilt from synthesis on a new machine with T14's figures (3,465 / 84 / 77 hold buffers, Vt mix 0.2 / 4.3 / 95.5%); shift hold +10.6 ps at FF before recovery, +12.8 after; route stage 75 min, repair stage 81 min on 8 threads"
 ST12,2026-12-26,che_tile,2cb85d2,sign-off,10.6,0.0,11.6,0,0,6935,51057,"on T15: SIGNOFF PASS, 26 passed; shift setup at SS +3,415.3 ps with scan_en timed; 35,646 timed endpoints (28,594 in ST11), 3 exceptions (4); IR 0.293%; leakage at TT 0.0142 mW"
+H4,2026-12-26,che_tile,2cb85d2,hand-off,10.6,0.0,11.6,,,,,"T15 final database (ST12 signed off); make handoff-check-tile: six SDCs read alone; within 1.57 ps of the flow; shift input setup at SS 3,433.1 ps on the scan enable's path"

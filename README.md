@@ -4,32 +4,34 @@ Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna mas
 
 ![Routed node](runs/pictures/che_node_n43_final.png)
 
-The picture shows the final node of run N43, which sign-off run SN6 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
+The picture shows the final node of run N43 (the RTL before commit e55a31c), which sign-off run SN6 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
 
 ## Status
 
-The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with setup at +24.6 ps and hold at +9.1 ps over every mode and corner, no slew miss, 0.29% of IR drop and all 7,243 registers proved against the RTL. T12 is routed to GDS and repaired on its own extraction by a stage of its own after detailed routing (`make tile-eco`). Rebuilt from synthesis on another machine (run T13, commit a10aa19), the tile came out with the same figures, and run ST9 signed it off again. Run T14 rebuilds the tile with 25 ps of hold margin on every data port, for the node's clock offset, with no cell left without a load, and with a Vt recovery stage after the repair stage (`make tile-vt`), which takes the tile to 0.2% SLVT and 95.5% RVT and its leakage at TT from 0.123 to 0.012 mW with every timing figure held. Its first sign-off (run ST10) found the recovery's database without the router's patches, since that session had extracted its wires; the swaps are now applied in a session of their own to the repaired database, and run ST11 on that tile ends SIGNOFF PASS: setup +10.6 ps, hold +11.6 ps, IR drop 0.29%, leakage at TT 0.0142 mW against 0.178 mW before recovery (ST8). The node runs N26 to N32 were built on T14's views. The node of run N21, built on T12's final views with a power grid that reaches the channels' edge rails and meets the tiles' supply pins, is routed to GDS and run through the whole sign-off (run SN4): the tile's views now match its layout (`macros` passes), the drop is 3.24% on one rail beside an SRAM and at most 1.64% elsewhere (9.71% in SN3), 357 pins break the slew limit (655), setup misses by 246.0 ps at SS across the row channel, hold by 111.9 ps at FF, and port skew reaches 103.7 ps against 40.7 ps. The node is not signed off. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan). Two later changes follow from runs: one in the butterfly, from the tile's `rtl` check, and one at the top from SN4 and N23, which registers the operand words after their select, gives every lane a launch stage in the hub, registers the hub gates' enable and relays the delta tree's far column (commit 8933f7b). A third, from run N26, launches the fields that every lane receives alike once for the west lanes and once for L7 and L8 (commit 137c5cd), and a fix holds the Gram reader's read-ahead through a core reset (commit 157c9fa). A fourth, from run N30 and review finding R5, puts a relay register on the chain-in hop, so the pass-through is 5 cycles, the requirement's limit (commit 960dd55, run V5). The node's clock nets above the leaves are now routed first, trimmed on their own extraction and held through routing: on N30's clock-tree database (run N31) global routing meets setup at +14.6 ps with the line ends within 430 to 459 ps, where N30 routed with the signals put them at 483 to 905 ps. N32, the node with the chain-in relay, is routed in detail with the held clock, and its extraction misses setup by 606.4 ps where global routing read +8.7 ps, because the router cleared 4,586 overflow by detours of the lanes' buses. With the clock gates on trees of their own and the units trimmed on the routed clock (run N33), the units' registers lie within 53 ps of each other at global routing and overflow falls to 3,036. The buses' detours came from global routing itself, whose rule for transition layers halves M6 over every tile (3 of 8 tracks in a routing cell), since the layer below is the tile's; the node's global routing now gives M6 those tracks back (`flow/node/capacity.tcl`), and run N36 on N34's clock stage routed globally without overflow, but its detailed route converged slowly, because a unit error in the script's track count had left most of the row channel with doubled M6. With the count mended and M6 over the tiles given 6 of its 8 tracks, run N38 routes globally without overflow (1,307,827 um of wire against 1,678,342 um with the router's halving), routes in detail in 63 minutes with one marker left, and its extraction reads setup -90.1 ps at SS and hold -13.3 ps at FF before repair (N32: -606.4 ps and -136.0 ps); the repair stage's timing on that extraction then meets every endpoint (setup +0.4 ps, hold +6.1 ps). Run N42 takes that repair through a full detailed route that keeps the route stage's guides for the repaired nets, Vt recovery and the final stage, and sign-off run SN5 on it passes 21 checks (IR drop, die area and hold among them) and fails on setup (-103.5 ps), routing and DRC markers beside the held clock wiring, one short, port skew on one register, clock slew and slew. The repair stage's second round, by sizing on that extraction (N43), takes setup to -53.4 ps, and sign-off run SN6 on it passes 23 checks and leaves only the items of `signoff/pending` open (table above). Figures name their run and commit.
+The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H2 on T14, whose layout T15 repeats).
+
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and its shift mode now times the scan enable (commit cb0075f). Every node layout so far (runs N21 to N43) and its sign-off (SN4 to SN6) is of the RTL before that change, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 lays out the new RTL on T15's views; it has reached the clock tree (`runs/node_routing.rst`). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5) and e55a31c (run V7).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,145 | node bench workload, 157c9fa (run V4) |
-| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, 157c9fa (run V4) |
-| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 5 with the chain-in relay (4 before, run V4) | node bench workload, 960dd55 (run V5) |
+| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,145 | node bench workload, e55a31c (run V7) |
+| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, e55a31c (run V7) |
+| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 5 with the chain-in relay (4 before, run V4) | node bench workload, e55a31c (run V7) |
 | tile cells (synthesized) | about 49,000 planned (28,000 in the first plan, specification section Tile size), limit 56,000 | 48,882 | run ST8, 2cb85d2 |
-| top cells (synthesized) | about 38,000 planned (16,000 in the first plan), limit 32,000 with 1.5 times that allowed in the synthesized netlist | 38,361 in all, 36,845 logic cells by sign-off's count (with the launch stages of the change after freeze) | signoff size, 8933f7b |
-| tile setup and hold, every mode and corner, extracted, 5% OCV | met | setup +10.6 ps, hold +11.6 ps after Vt recovery, with 25 ps of hold margin at every data port (ST8 on T12: +24.6 ps, +9.1 ps) | run ST11 on T14, 11604ea |
-| tile DRC, LVS, routing, placement, grid | clean | clean | run ST11 |
-| tile static IR drop | 0.4% (the tile's share of 2.5%) | 0.29% | run ST11 |
-| tile slew, capacitance, fanout | Liberty and SDC limits | none over | run ST11 |
-| tile netlist against RTL (`rtl` check) | proved | all outputs and registers proved | run ST11 |
-| tile Vt mix by cell count | SLVT at most 32%, RVT at least 30% | SLVT 0.2%, RVT 95.5%, LVT 4.3% of 51,057 cells after Vt recovery (SLVT 24.4%, RVT 53.6% before) | run T14, `make figures-vt-tile` |
+| top cells (synthesized) | about 38,000 planned (16,000 in the first plan), limit 32,000 with 1.5 times that allowed in the synthesized netlist | 37,897 in all (38,361 before the sequencer's held-beat stage went) | node synthesis, e55a31c (run N44) |
+| tile setup and hold, every mode and corner, extracted, 5% OCV | met | setup +10.6 ps, hold +11.6 ps after Vt recovery, with 25 ps of hold margin at every data port, and the scan enable timed in the shift mode (setup +3,415.3 ps there) | run ST12 on T15, cb0075f |
+| tile DRC, LVS, routing, placement, grid | clean | clean | run ST12 |
+| tile static IR drop | 0.4% (the tile's share of 2.5%) | 0.29% | run ST12 |
+| tile slew, capacitance, fanout | Liberty and SDC limits | none over | run ST12 |
+| tile netlist against RTL (`rtl` check) | proved | all outputs and registers proved | run ST12 |
+| tile Vt mix by cell count | SLVT at most 32%, RVT at least 30% | SLVT 0.2%, RVT 95.5%, LVT 4.3% of 51,057 cells after Vt recovery (SLVT 24.4%, RVT 53.6% before) | runs T14 and T15 (same mix), `make figures-vt-tile` on T14 |
 | tile leakage at TT, before Vt recovery | recorded | 0.178 mW (13.33 mW on the workload); 0.123 mW in the flow's power report on T14's repaired database | runs ST8, T14 |
-| tile leakage at TT, after Vt recovery | recorded | 0.0142 mW at sign-off (13.34 mW on the workload); 0.012 mW in the flow's power report, measured as before recovery | runs ST11, T14 |
-| tile utilization | 58% | 57.7% with taps | run T14, `make figures-utilization` |
+| tile leakage at TT, after Vt recovery | recorded | 0.0142 mW at sign-off (13.34 mW on the workload); 0.012 mW in the flow's power report, measured as before recovery | runs ST11 and ST12, T14 |
+| tile utilization | 58% | 57.7% with taps | runs T14 and T15, `make figures-utilization` on T14 |
 | outline | L, about 2.2:1, bounding box at most 358,300 um² | tile 66.096 x 191.97 um, node 895.104 x 399.600 um (2.24:1), bounding box 357,684 um², the L 293,478.4 um² | runs T10, N24, `scripts/check_floorplan.py` |
-| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -9.0 ps (the `pilot_ready` output), hold +4.9 ps, 203 hold cells, with the clock gates of a crowded stage in groups and 62 gates as ICGx4 (N32: -20.1 ps, +6.9 ps, 779 cells) | run N33, 44f77ee |
-| node global routing | no overflow | none, 1,307,827 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates; 4,586 in N32 with the router's halving of M6 over the tiles | run N38, 6a19265 |
-| node setup and hold, extracted, 5% OCV | met | setup -53.4 ps at SS in the functional mode (25 of 27,070 endpoints, the delta tree's long nets), hold met at every mode and corner (+5.7 ps at worst), after the repair stage's two rounds and Vt recovery; SN5 on N42 (first round only): -103.5 ps on 125; SN4 on N21: setup -246.0 ps, hold -111.9 ps | run SN6 on N43, 3858efe (stage) |
+| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -9.0 ps (the `pilot_ready` output), hold +4.9 ps, 203 hold cells, with the clock gates of a crowded stage in groups and 62 gates as ICGx4 (N32: -20.1 ps, +6.9 ps, 779 cells) | run N33, 44f77ee (RTL before e55a31c) |
+| node global routing | no overflow | none, 1,307,827 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates; 4,586 in N32 with the router's halving of M6 over the tiles | run N38, 6a19265 (RTL before e55a31c) |
+| node setup and hold, extracted, 5% OCV | met | setup -53.4 ps at SS in the functional mode (25 of 27,070 endpoints, the delta tree's long nets), hold met at every mode and corner (+5.7 ps at worst), after the repair stage's two rounds and Vt recovery; SN5 on N42 (first round only): -103.5 ps on 125; SN4 on N21: setup -246.0 ps, hold -111.9 ps | run SN6 on N43, 3858efe (stage; RTL before e55a31c) |
 | node slew and capacitance | Liberty and SDC limits | 479 pins over the slew limit at SS (worst 0.725 ns behind the scan enable repeaters, and buffers of the first repair round's slew repair) and 4 over the capacitance limit (113.1 fF against 92.16); SN4: 357 slew pins | run SN6 on N43 |
 | node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.18%, VSS 1.55% (passes); with the tile's share 1.85% at most (`make figures-ir` on SN5); SN4 on N21: VDD 3.24% above an SRAM | runs SN5 on N42, SN6 on N43 |
 | node port skew and clock slew | 40.7 ps; 60 ps at TT | 45.8 ps at SS on 1 of 553 port registers (u_sequencer.input_data[24], on a gated leaf 177 um long); 20 of 12,465 clock pins over at TT, worst 83.4 ps at the same register; SN4: 103.7 ps on 450 registers | run SN6 on N43 |
@@ -38,8 +40,8 @@ The tile is signed off: run ST8 on the tile of run T12 ends SIGNOFF PASS, with s
 | node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.5%, LVT 36.5%, RVT 63.0% of the top's 50,037 cells after Vt recovery on N43 (N42: 0.5%, 62.9%; before recovery SLVT 7.6%, RVT 47.1%) | runs N43, N42, `make figures-vt-node` on N42 |
 | channels between tiles | at most 12 um | 11.66 um in the rows, row channel 11.34 um (17.82 um up to run N23) | run N24, `scripts/check_floorplan.py`, `scripts/channels.tcl` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass, among them a release 66 cycles apart with the downstream node first (the bound) and 4,096 with the upstream node first; the 3 bad cases show one credit lost at 67 cycles, the stall at 128 and CHAIN_CREDIT_ERROR | `make two-node-reset`, run V2 |
-| coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, f97349c |
-| mutants | 26 of 30, 14 of 20 control | node 27 and 19 with the bench's SRAM access counts, tile 30 and 20; the node's four survivors (1, 12, 21 and 94) proved equivalent on their own units, 12 and 21 together with a proof that the node keeps the condition of their unit's proof | signoff mutants on a57ba0a (node, run V6) and 729e738 (tile, run V3), `make mutant-proofs` (run V6) |
+| coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, e55a31c (node, run V7) and f97349c (tile) |
+| mutants | 26 of 30, 14 of 20 control | node 27 and 19 with the bench's SRAM access counts, tile 30 and 20; the node's four survivors (1, 12, 21 and 94) proved equivalent on their own units, 12 and 21 together with a proof that the node keeps the condition of their unit's proof | signoff mutants on e55a31c (node, run V7) and 729e738 (tile, run V3), `make mutant-proofs` (runs V6 and V7) |
 | scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12); the node's 17 chains of 80 to 7,753 flops on the final netlists of N21 and T12, 4,364 bits checked, 0 mismatches | `make scan-sim-tile scan-sim-node`, 5b33552 |
 | no unknown control output after reset | none | none in 6,502 clk and 526 cfg_clk cycles | `make xprop`, 1bf3fc2 (with the SRAM models that count their accesses) |
 
@@ -88,7 +90,8 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off. Run SN6 on the node of run N43 (the repair stage's second round, `runs/node_routing.rst`) ends SIGNOFF OPEN: 23 checks pass, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner (+5.7 ps), power, the grid and the RTL proof, and every miss stands in `signoff/pending`: setup -53.4 ps at SS on 25 endpoints of the delta tree; 115 corner-spacing markers (deck: 36 M2.S.6, 64 M3.S.6) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 45.8 ps on one register and 20 clock pins over 60 ps at TT, all on one gated leaf 177 um long; 479 slew pins (the scan enable repeaters and the first repair round's buffers) and 4 capacitance pins. Run SN5 on N42 (first round only) had setup -103.5 ps on 125 endpoints; SN4 on N21 had setup -246.0 ps, hold -111.9 ps, port skew 103.7 ps and 3.24% of drop. Next: a last detailed-routing pass with the clock nets released (corner spacing and the short), the pilot band's gated leaf split, the slew repair kept from blind buffers, and more setup margin for the delta tree.
+- The node is not signed off, and its layout must be run again on the top's new RTL (commit e55a31c) and the shift mode that times the scan enable. Run N44 does so on T15's views and has reached the clock tree, where the leaves that spanned the pilot band are now split (`runs/node_routing.rst`); global routing, detailed routing, the repair stage's two rounds, Vt recovery, the final stage, the hand-off views and sign-off remain. On the RTL before that change, run SN6 on N43 ended SIGNOFF OPEN: 23 checks passed, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner (+5.7 ps), power, the grid and the RTL proof, and every miss stands in `signoff/pending`: setup -53.4 ps at SS on 25 endpoints of the delta tree; 115 corner-spacing markers (deck: 36 M2.S.6, 64 M3.S.6) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 45.8 ps on one register and 20 clock pins over 60 ps at TT, all on one gated leaf 177 um long; 479 slew pins (the scan enable repeaters and the first repair round's buffers) and 4 capacitance pins. Next: a last detailed-routing pass with the clock nets released (corner spacing and the short), the slew repair kept from blind buffers, and more setup margin for the delta tree.
+- A `cfg_rst_n` within two cycles of the first beat 0 after a core reset gives that slot zero thresholds with the chain-head setting from before the reset; no bench run covers it (run V7). The node bench's runs take 74 s in all, over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
