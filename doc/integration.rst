@@ -38,10 +38,10 @@ build.
      - constraints of the functional (``func``) and scan shift (``shift``)
        modes at each corner, which read alone (section Hand-off constraints)
 
-The tile's views come from run T14, which sign-off run ST11 signed off. The node
-is not signed off. Its last routed database is that of run N42 (sign-off run
-SN5, which misses setup at SS by 103.5 ps among other items), and its views and
-hand-off constraints come from the same make targets; run H3 checks them.
+The tile's views come from run T15, which sign-off run ST12 signed off. The node
+is not signed off, and no layout of its present RTL has been routed yet. Its
+views and hand-off constraints come from the same make targets, and run H3
+checked them on run N42, a layout of the RTL before commit e55a31c.
 
 Outline and pins
 ----------------
@@ -391,7 +391,7 @@ one nearest the mean, and the hand-off SDC from the mean itself. ``make
 handoff-check-bad`` shows both checks failing on the files in
 ``tests/cases/handoff_bad``.
 
-.. list-table:: Tile worst slack, flow against the hand-off views alone (run H2 on T14)
+.. list-table:: Tile worst slack, flow against the hand-off views alone (run H4 on T15)
    :header-rows: 1
    :widths: 22 30 26 22
 
@@ -412,15 +412,15 @@ handoff-check-bad`` shows both checks failing on the files in
      - 11.62 and 11.62 ps
      - 0.58 ps
    * - shift SS
-     - 3700.44 and 3700.45 ps
+     - 3433.07 and 3433.08 ps
      - 36.84 and 36.84 ps
      - 0.03 ps
    * - shift TT
-     - 3783.75 and 3783.59 ps
+     - 3558.27 and 3558.11 ps
      - 22.78 and 22.78 ps
      - 0.16 ps
    * - shift FF
-     - 3829.71 and 3829.59 ps
+     - 3637.47 and 3637.34 ps
      - 12.78 and 12.78 ps
      - 0.12 ps
 
