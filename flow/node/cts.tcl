@@ -215,26 +215,36 @@ detailed_placement
 # gate's tree reached 177 um from one BUFx8 (run SN6: 83.4 ps of clock slew at TT
 # and 45.8 ps of port skew at that leaf's far end). The sinks of a leaf that spans
 # more than the limit are cut along its long axis into groups of at most the
-# reach, each driven by a BUFx4 at its centre from the old leaf net.
+# reach. The leaf buffer keeps the first group and moves to its centre, and each
+# other group gets a copy of it beside its sinks, fed from the same net, so the
+# registers keep their depth in the tree. A BUFx4 stage added under the long leaf
+# instead made its registers 70 ps later than the rest of their gate (run N44).
 set leaf_limit 100.0
 set leaf_reach 60.0
 set split_leaves 0
 foreach net [$block getNets] {
   if {![string match clknet_leaf_* [$net getName]]} continue
   set pins {}
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend pins $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  if {[llength $pins] < 2} continue
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $pins] < 2} continue
   set xs [lmap pin $pins {lindex [pin_point $pin] 0}]
   set ys [lmap pin $pins {lindex [pin_point $pin] 1}]
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   if {$span <= $leaf_limit} continue
-  set part 0
-  foreach group [split_gates $pins [llength $pins] $leaf_reach] {
-    set part_net [clock_buffer BUFx4_ASAP7_75t_L [$net getName]_part_[incr part] {*}[pins_centre $group] $net]
+  set feed [[$driver findITerm A] getNet]
+  set groups [split_gates $pins [llength $pins] $leaf_reach]
+  lassign [pins_centre [lindex $groups 0]] x y
+  $driver setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    set part_net [clock_buffer [[$driver getMaster] getName] [$net getName]_part_[incr part] {*}[pins_centre $group] $feed]
     foreach pin $group {
       $pin disconnect
       $pin connect $part_net
