@@ -124,3 +124,6 @@ V7,2026-12-26,che_node,e55a31c,bench,,,,,,,,"ready_limit, config_clear and idle_
 T15,2026-12-26,che_tile,2cb85d2,GDS,10.6,0.0,11.6,0,0,,51057,"cb0075f flow: scan_en timed in the shift mode, hold repair with the scan controls free, views keep scan_en's checks; rebuilt from synthesis on a new machine with T14's figures (3,465 / 84 / 77 hold buffers, Vt mix 0.2 / 4.3 / 95.5%); shift hold +10.6 ps at FF before recovery, +12.8 after; route stage 75 min, repair stage 81 min on 8 threads"
 ST12,2026-12-26,che_tile,2cb85d2,sign-off,10.6,0.0,11.6,0,0,6935,51057,"on T15: SIGNOFF PASS, 26 passed; shift setup at SS +3,415.3 ps with scan_en timed; 35,646 timed endpoints (28,594 in ST11), 3 exceptions (4); IR 0.293%; leakage at TT 0.0142 mW"
 H4,2026-12-26,che_tile,2cb85d2,hand-off,10.6,0.0,11.6,,,,,"T15 final database (ST12 signed off); make handoff-check-tile: six SDCs read alone; within 1.57 ps of the flow; shift input setup at SS 3,433.1 ps on the scan enable's path"
+N44,2026-12-26,che_node,e55a31c,synthesis,,,,,,,37897,"the top's new RTL; 38,361 before"
+N44,2026-12-26,che_node,e55a31c,placement,6.7,0.0,,,,,43449,"T15's views; 12,471 scan flops"
+N44,2026-12-26,che_node,e55a31c,clock tree,-36.1,-498.2,8.5,,,,,"72e75dd: long leaves split by copies of their buffer (pilot input registers 695.7 to 712.5 ps at SS; 693.4 to 776.9 with a BUFx4 stage, first attempt -36.4 ps); 1,557 hold cells (N33: 203), 800 before u_sequencer.input_data and 224 before u_chain_merge.in_delta; worst setup chain_in_delta into the chain-in relay; cause not read; stopped in the clock routing stage"
