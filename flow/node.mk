@@ -45,6 +45,8 @@ NODE_HOLD_MARGIN := 10
 # The repair stage on the routed node's extraction repairs setup past this margin, since
 # it routes every signal net again
 NODE_ECO_SETUP_MARGIN := 10
+# Repair rounds on the routed node (1 or 2); the second sizes for setup on the first's extraction
+NODE_ECO_ROUNDS ?= 2
 # Chains are stitched again by clock leaf after the tree: a leaf may follow one
 # whose clock is earlier by at most these steps at FF and SS, and a leaf further
 # than the reach past the nearest is passed over
@@ -90,7 +92,7 @@ NODE_ENV := DESIGN=$(NODE) BUILD_DIR=$(NODE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFO
 # Run one openroad stage script with its log
 node_openroad = $(NODE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(NODE_FLOW)/$(2).tcl 2>&1 | tee $(NODE_LOGS)/$(3).log
 
-.PHONY: node-synth node-floorplan node-place node-cts node-clocks node-grt node-route node-eco node-vt node-vt-bad node-antennas node-final node-gds node-views node-sdc node-bumps node-bumps-check node-check node-check-bad node-drop-map node-clean
+.PHONY: node-synth node-floorplan node-place node-cts node-clocks node-grt node-route node-eco node-eco-1 node-vt node-vt-bad node-antennas node-final node-gds node-views node-sdc node-bumps node-bumps-check node-check node-check-bad node-drop-map node-clean
 
 node-synth: $(NODE_BUILD)/1_synth.v
 node-floorplan: $(NODE_BUILD)/2_floorplan.odb
@@ -100,6 +102,7 @@ node-clocks: $(NODE_BUILD)/4_1_clocks.odb
 node-grt: $(NODE_BUILD)/5_1_grt.odb
 node-route: $(NODE_BUILD)/5_2_route.odb
 node-eco: $(NODE_BUILD)/5_3_eco.odb
+node-eco-1: $(NODE_BUILD)/5_3_eco_1.odb
 node-vt: $(NODE_BUILD)/5_4_vt.odb
 node-antennas: $(NODE_BUILD)/reports/5_3_antennas.rpt
 node-final: $(NODE_BUILD)/6_final.odb
@@ -146,6 +149,9 @@ $(NODE_STAMPS)/eco: $(NODE_BUILD)/5_2_route.odb $(NODE_FLOW)/eco.tcl $(NODE_FLOW
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
 		$(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(NODE_STAMPS)/eco_2: $(NODE_BUILD)/5_3_eco_1.odb $(NODE_STAMPS)/eco FORCE
+	@STAMP_SETTINGS="$(NODE_ECO_ROUNDS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/vt: $(NODE_BUILD)/5_3_eco.odb $(NODE_FLOW)/vt_recovery.tcl $(NODE_FLOW)/vt_check.tcl flow/common/vt_apply.tcl flow/common/vt.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(NODE_COMMON) \
@@ -210,12 +216,22 @@ $(NODE_BUILD)/5_2_route.odb: $(NODE_STAMPS)/route | $(NODE_LOGS)
 # since the first round's new nets were judged without parasitics (eco.tcl)
 NODE_ECO_ENV = NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) NODE_SETUP_MARGIN=$(NODE_ECO_SETUP_MARGIN) \
 	ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS)
-$(NODE_BUILD)/5_3_eco.odb: $(NODE_STAMPS)/eco | $(NODE_LOGS)
+$(NODE_BUILD)/5_3_eco_1.odb: $(NODE_STAMPS)/eco | $(NODE_LOGS)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_extract ECO_DATABASE=5_2_route.odb ECO_SPEF=5_3_eco_routed.spef ECO_REPORT=0,eco_timing,5_3_eco_extract)
 	$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco_1 ECO_INPUT=5_2_route.odb ECO_INPUT_SPEF=5_3_eco_routed.spef ECO_SLEW_REPAIR=1 ECO_SETUP_MOVES=sizeup$(COMMA)swap$(COMMA)buffer,eco,5_3_eco_1)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_1_report ECO_DATABASE=5_3_eco_1.odb ECO_SPEF=5_3_eco_1.spef ECO_REPORT=1,eco_timing,5_3_eco_1_report)
-	$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco ECO_INPUT=5_3_eco_1.odb ECO_INPUT_SPEF=5_3_eco_1.spef ECO_SLEW_REPAIR=0 ECO_SETUP_MOVES=sizeup$(COMMA)swap,eco,5_3_eco)
-	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_report ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco.spef ECO_REPORT=1,eco_timing,5_3_eco_report)
+
+# NODE_ECO_ROUNDS = 1 takes the first round's database and extraction as the stage's
+$(NODE_BUILD)/5_3_eco.odb: $(NODE_STAMPS)/eco_2 | $(NODE_LOGS)
+	@if [ "$(NODE_ECO_ROUNDS)" = 1 ]; then \
+		cp $(NODE_BUILD)/5_3_eco_1.spef $(NODE_BUILD)/5_3_eco.spef && cp $(NODE_BUILD)/5_3_eco_1.odb $@; \
+	elif [ "$(NODE_ECO_ROUNDS)" != 2 ]; then \
+		echo "NODE_ECO_ROUNDS must be 1 or 2, not $(NODE_ECO_ROUNDS)" >&2; exit 1; \
+	fi
+	@if [ "$(NODE_ECO_ROUNDS)" = 2 ]; then \
+		$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco ECO_INPUT=5_3_eco_1.odb ECO_INPUT_SPEF=5_3_eco_1.spef ECO_SLEW_REPAIR=0 ECO_SETUP_MOVES=sizeup$(COMMA)swap,eco,5_3_eco) && \
+		$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_report ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco.spef ECO_REPORT=1,eco_timing,5_3_eco_report); \
+	fi
 
 # Vt recovery, with each mode timed before and after in sessions of its own
 NODE_VT_ENV = NODE_TOP_LAYER=$(NODE_TOP_LAYER) VT_SETUP_MARGIN=$(NODE_VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(NODE_VT_HOLD_MARGIN) \
