@@ -129,3 +129,4 @@ N44,2026-12-26,che_node,e55a31c,placement,6.7,0.0,,,,,43449,"T15's views; 12,471
 N44,2026-12-26,che_node,e55a31c,clock tree,-36.1,-498.2,8.5,,,,,"72e75dd: long leaves split by copies of their buffer (pilot input registers 695.7 to 712.5 ps at SS; 693.4 to 776.9 with a BUFx4 stage, first attempt -36.4 ps); 1,557 hold cells (N33: 203), 800 before u_sequencer.input_data and 224 before u_chain_merge.in_delta; worst setup chain_in_delta into the chain-in relay; cause not read; stopped in the clock routing stage"
 N44,2026-12-26,che_node,e55a31c,clock routing,,,,,,,,"line ends 437.5 to 461.1 ps, unit registers 706.5 to 766.3 ps on the stage's extraction (N34: 410.8 to 441.2, 692 to 744); first routing 907 s, trim 1,142 s"
 N44,2026-12-27,che_node,e55a31c,global route,-18.6,-520.9,-73.1,0,,,,"run again in full on the clock stage's database (THREADS=12, 2,670 s): overflow 0 after 20 extra iterations, wirelength 1,295,179 um; worst setup chain_in_delta into the chain-in relay through 215 ps of hold cells; worst hold g_tile[15].u_lane.trunk_opd_old (routed estimates)"
+N44,2026-12-27,che_node,e55a31c,detailed route,,,,,1,,,"24 iterations, 1 h 52 min on 12 threads: 29,836, 6,726, 4,753, 429, 117, 68, 30, 29 ... 1; the 6th to 8th about 5 min each on one busy thread; one M2 short, net16242 against the held clock net clk_gate_pad_2019802 over place16259's output pin"
