@@ -85,14 +85,19 @@ foreach net [$block getNets] {
     dict set guides_before [$net getName] [list [llength [$net getGuides]] [guide_length $net]]
   }
 }
+# Take out of the paths that miss setup the hold cells that their hold slack can
+# spare (hold_trim.tcl), since setup repair takes none out. This runs ahead of the
+# incremental global routing, whose update of a joined net stopped with GRT-0703 in
+# run N44, and the joined net gets the guides of both its old nets.
+set trimmed [trim_hold_cells $::env(NODE_SETUP_MARGIN) $::env(NODE_HOLD_MARGIN)]
+puts "$eco: [llength $trimmed] hold cells taken out of paths that miss setup"
+
 set held [held_nets]
 hold_routes $held
 node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_UPPER_ADJUSTMENT)
 global_route -start_incremental
 
 # Repair slew, then setup past its margin, then hold past its margin
-# Ahead of setup repair, paths that miss setup lose the hold cells that their hold
-# slack can spare (hold_trim.tcl), since setup repair takes none out.
 # Nets that repair changes keep no parasitics until the next extraction (EST-0027),
 # and the repair judges them by wire load models: in run N42 the slew repair put a
 # BUFx2 (wire23886) on a net that came out at 45 fF, 130 ps of wire, and its paths
@@ -113,8 +118,6 @@ if {$::env(ECO_SLEW_REPAIR)} {
 }
 puts "$eco: slew repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]
-set trimmed [trim_hold_cells $::env(NODE_SETUP_MARGIN) $::env(NODE_HOLD_MARGIN)]
-puts "$eco: [llength $trimmed] hold cells taken out of paths that miss setup"
 repair_timing -setup -setup_margin $::env(NODE_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -max_passes 4
 puts "$eco: setup repair took [expr {[clock seconds] - $repair_clock}] s"
 set repair_clock [clock seconds]

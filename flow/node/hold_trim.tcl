@@ -33,6 +33,59 @@ proc hold_cell_min_delay {name} {
   return [tcl::mathfunc::max {*}$delays]
 }
 
+# Take one hold cell out, and give the net that joins its input and output the
+# guides of both, so that its routing from the guides reaches every pin
+# The stage calls this before incremental global routing starts: inside it, the
+# router's update of the joined net stopped with GRT-0703 (run N44).
+proc remove_hold_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "remove_hold_cell: no instance $name"
+  }
+  set guides {}
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "remove_hold_cell: $name/$pin is not connected"
+    }
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+  }
+  # A pin of another cell on either net finds the joined net afterwards
+  set witness ""
+  foreach pin {Y A} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {$witness eq "" && [$iterm getInst] ne $inst} {
+        set witness $iterm
+      }
+    }
+  }
+  if {$witness eq ""} {
+    error "remove_hold_cell: $name has no other cell on its nets"
+  }
+  # remove_buffers with an empty or unmatched list removes every buffer, so the
+  # call names exactly one instance that exists
+  set insts [get_cells -quiet $name]
+  if {[llength $insts] != 1} {
+    error "remove_hold_cell: $name does not name one instance"
+  }
+  remove_buffers $insts
+  if {[$block findInst $name] ne "NULL"} {
+    error "remove_hold_cell: $name is still there"
+  }
+  set joined [$witness getNet]
+  if {$joined eq "NULL"} {
+    error "remove_hold_cell: the cells beside $name lost their net"
+  }
+  $joined clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $joined $layer $via_layer $box $congested
+  }
+}
+
 proc trim_hold_cells {setup_margin hold_margin {passes 4}} {
   set removed {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -81,14 +134,8 @@ proc trim_hold_cells {setup_margin hold_margin {passes 4}} {
     if {![dict size $chosen]} {
       break
     }
-    # remove_buffers with an empty or unmatched list removes every buffer, so each
-    # call names exactly one instance that exists
     foreach cell [dict keys $chosen] {
-      set insts [get_cells -quiet $cell]
-      if {[llength $insts] != 1} {
-        error "trim_hold_cells: $cell does not name one instance"
-      }
-      remove_buffers $insts
+      remove_hold_cell $cell
       lappend removed $cell
     }
     puts [format "hold trim pass %d: %d hold cells taken out of paths that miss setup" $pass [dict size $chosen]]
