@@ -130,3 +130,5 @@ N44,2026-12-26,che_node,e55a31c,clock tree,-36.1,-498.2,8.5,,,,,"72e75dd: long l
 N44,2026-12-26,che_node,e55a31c,clock routing,,,,,,,,"line ends 437.5 to 461.1 ps, unit registers 706.5 to 766.3 ps on the stage's extraction (N34: 410.8 to 441.2, 692 to 744); first routing 907 s, trim 1,142 s"
 N44,2026-12-27,che_node,e55a31c,global route,-18.6,-520.9,-73.1,0,,,,"run again in full on the clock stage's database (THREADS=12, 2,670 s): overflow 0 after 20 extra iterations, wirelength 1,295,179 um; worst setup chain_in_delta into the chain-in relay through 215 ps of hold cells; worst hold g_tile[15].u_lane.trunk_opd_old (routed estimates)"
 N44,2026-12-27,che_node,e55a31c,detailed route,,,,,1,,,"24 iterations, 1 h 52 min on 12 threads: 29,836, 6,726, 4,753, 429, 117, 68, 30, 29 ... 1; the 6th to 8th about 5 min each on one busy thread; one M2 short, net16242 against the held clock net clk_gate_pad_2019802 over place16259's output pin"
+N44,2026-12-27,che_node,e55a31c,repair,5.9,0.0,10.0,,,,,"first round only (NODE_ECO_ROUNDS=1, 33fc1d9): routed -102.9 ps SS / -25.9 ps FF hold, 665 slew; 84 hold cells trimmed, 277 slew buffers, 134 resized, 1,092 hold buffers; figures on wire load models for the changed nets"
+N44,2026-12-27,che_node,e55a31c,repair route,-173.5,-5397.5,-0.2,,1,,,"full detailed route 1 h 51 min on 14 threads: 39,302, 9,736, 7,447, 1,266 ... 1; extraction: 103 setup endpoints, worst through the slew repair's BUFx2 wire23834 on 69.3 fF; 1 hold endpoint; 450 slew, 3 capacitance; the route stage's short again"
