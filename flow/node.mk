@@ -45,8 +45,9 @@ NODE_HOLD_MARGIN := 10
 # The repair stage on the routed node's extraction repairs setup past this margin, since
 # it routes every signal net again
 NODE_ECO_SETUP_MARGIN := 10
-# Repair rounds on the routed node (1 or 2); the second sizes for setup on the first's extraction
-NODE_ECO_ROUNDS ?= 2
+# Repair rounds on the routed node (1 or 2); the second sizes for setup on the first's
+# extraction. Run N44 took one (its full detailed route took 1 h 51 min on 14 threads).
+NODE_ECO_ROUNDS ?= 1
 # Chains are stitched again by clock leaf after the tree: a leaf may follow one
 # whose clock is earlier by at most these steps at FF and SS, and a leaf further
 # than the reach past the nearest is passed over

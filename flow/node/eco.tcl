@@ -26,7 +26,14 @@ set block [ord::get_db_block]
 # Time the routed node on its own extraction, each corner read on its own
 # The extraction ran in a session of its own (eco_timing.tcl), since it drops the
 # router's patches from every wire; the names are repaired here the same way.
+# Placement estimates go in first and the extraction over them, so that the nets
+# that the repair makes or changes are estimated from placement instead of wire load
+# models (EST-0027): on N44's route, the slew repair then gave wire23834 a BUFx16f
+# for its 116 um net, where on wire load models it had given a BUFx2 that drove
+# 69.3 fF at 871.6 ps of slew once routed, and the path met setup by 298.5 ps
+# instead of missing by 173.5 ps (slew repair alone, in a session outside the flow).
 rename_clashing_nets
+estimate_parasitics -placement
 read_corner_spef $build/$::env(ECO_INPUT_SPEF)
 report_corners $eco routed
 
@@ -98,8 +105,8 @@ node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE
 global_route -start_incremental
 
 # Repair slew, then setup past its margin, then hold past its margin
-# Nets that repair changes keep no parasitics until the next extraction (EST-0027),
-# and the repair judges them by wire load models: in run N42 the slew repair put a
+# Nets that repair changes were judged by wire load models before the placement
+# estimates went under the extraction: in run N42 the slew repair put a
 # BUFx2 (wire23886) on a net that came out at 45 fF, 130 ps of wire, and its paths
 # into the chain merge's store missed setup by up to 104 ps. The second round of
 # the stage (ECO_SLEW_REPAIR 0, setup by sizing and pin swaps alone) repairs on
