@@ -339,7 +339,9 @@ shift mode every port gets half of the 10 ns shift period, ``scan_en`` among
 them: it is timed as data to every scan flip-flop, so it may change between
 shift clocks. Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
 ``scan_mode`` at 1 holds every clock gate open and passes the raw resets around
-their synchronizers.
+their synchronizers. ``cfg_rst_n`` then reaches registers on ``clk`` as well as
+on ``cfg_clk`` with no synchronizer between, so hold it high through shift and
+capture whenever ``scan_mode`` is 1.
 
 Inside the node each tile port has 60% of the period (488.3 ps) outside the
 tile. Every tile is the same macro, so this budget must suit the farthest

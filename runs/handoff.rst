@@ -187,3 +187,29 @@ means of ``clk`` (11,204 registers, tiles and SRAMs left out) and ``cfg_clk``
 (80 registers), the file read alone, and OpenSTA read it with the node's
 netlist, the SRAMs' and the tile's views and matched every name. No timing was
 compared there, since OpenSTA alone has no placement estimates.
+
+Run H5 on the node of run N44
+-----------------------------
+
+Run H5 checks the node's hand-off views on N44's final database (the new top RTL
+of commit e55a31c, one repair round), with ``make handoff-check-node
+NODE_ECO_ROUNDS=1 THREADS=2``. The six files read alone (5,395 commands in the
+functional mode, 5,293 in the shift mode), and OpenSTA on the hand-off views
+alone gives the flow's figures within 2 ps in every session:
+
+.. table:: Worst slack, flow against hand-off views alone (run H5 on N44)
+
+   ==========  ========================  ======================  ===================
+   mode        setup, flow / hand-off    hold, flow / hand-off   widest difference
+   ==========  ========================  ======================  ===================
+   func SS     -184.16 / -185.81 ps      20.74 / 20.74 ps        1.65 ps
+   func TT     -5.53 / -5.53 ps          11.65 / 11.65 ps        1.11 ps
+   func FF     99.31 / 99.31 ps          -0.25 / -0.25 ps        0.61 ps
+   shift SS    2967.82 / 2968.37 ps      27.59 / 27.59 ps        0.54 ps
+   shift TT    3364.16 / 3364.56 ps      16.66 / 16.66 ps        0.39 ps
+   shift FF    3605.14 / 3605.17 ps      8.95 / 8.95 ps          0.04 ps
+   ==========  ========================  ======================  ===================
+
+The views agree with the flow; the figures themselves are N44's misses, which
+sign-off run SN7 lists (``runs/node_routing.rst``).
+

@@ -79,6 +79,12 @@ modes = ["func"]
 reason = "configuration reset, released through a synchronizer in each domain that it clears"
 
 [[crossing]]
+scheme = "static"
+from = ["cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the raw configuration reset around its synchronizers, so in the shift mode cfg_rst_n, timed on cfg_clk, reaches registers on clk; the integration notes (section Port budgets) ask for it held high through shift and capture while scan_mode is 1"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_block.u_crossing.address_pin", "u_register_block.u_crossing.write_pin", "u_register_block.u_crossing.wdata_pin"]
 to = ["u_register_block.u_crossing.access_address", "u_register_block.u_crossing.access_write", "u_register_block.u_crossing.access_wdata"]

@@ -10,7 +10,7 @@ The picture shows the final node of run N43 (the RTL before commit e55a31c), whi
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and its shift mode now times the scan enable (commit cb0075f). Every node layout so far (runs N21 to N43) and its sign-off (SN4 to SN6) is of the RTL before that change, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 lays out the new RTL on T15's views through global routing (no overflow), detailed routing (one short) and the repair stage's first round, whose extraction misses setup by 173.5 ps at SS on 103 endpoints behind a buffer of its slew repair, the fault of N42 that the second round mended there (`runs/node_routing.rst`). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5) and e55a31c (run V7).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and its shift mode now times the scan enable (commit cb0075f). Every node layout so far (runs N21 to N43) and its sign-off (SN4 to SN6) is of the RTL before that change, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 lays out the new RTL on T15's views through global routing (no overflow), detailed routing (one short) and the repair stage's first round, whose extraction misses setup by 173.5 ps at SS on 103 endpoints behind a buffer of its slew repair, the fault of N42 that the second round mended there (`runs/node_routing.rst`). Sign-off run SN7 on N44 was stopped inside its DRC check at the session's end; of the checks that ended, 19 passed (among them IR drop, power, the grid, the RTL proof, the bench, gate-level simulation, mutants and the SDC), port skew now passes, and setup (-173.5 ps at SS), hold (-0.25 ps at FF on one endpoint), slew (449 pins), capacitance (3 pins), clock slew (4 pins at TT), 95 corner-spacing markers beside held clock nets and one short stay open (`signoff/pending`). Its crossings check found the shift mode's 199 paths from `cfg_rst_n` around the reset synchronizers, which now stand as static in that mode with the integration notes asking for `cfg_rst_n` held high while `scan_mode` is 1 (the check alone then passed). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5) and e55a31c (run V7).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
