@@ -9,8 +9,9 @@ through a four-phase handshake on ``cfg_clk``. Inside the node the top drives
 exactly. The formats and the chain protocol are defined in the specification.
 
 Every node output leaves from a flip-flop, and every input is captured by a
-flip-flop first. The pilot, chain and register inputs are captured at their
-edge of the die.
+flip-flop first, except that ``pilot_valid`` and ``pilot_first`` also reach
+the flip-flop of ``pilot_ready`` through logic. The pilot, chain and register
+inputs are captured at their edge of the die.
 
 Node ports
 ----------
@@ -515,7 +516,8 @@ outcome.
      - Dropped without an index check, and its credit is returned. Because
        entries that arrive while a head's Gram phase runs are dropped, after
        CHAIN_HEAD is cleared the upstream node must not send before the
-       node's last head phase has sent entry 287.
+       node's last head phase has sent entry 287 and 4 cycles have passed
+       since the node accepted the first beat of its first non-head slot.
    * - An entry that arrives within 4 cycles after a first beat is accepted
        whose slot has another chain-head setting than the slot before
      - Handled under either setting. The order is free.

@@ -1015,11 +1015,12 @@ and hold also at FF.
    ===============================================  ================  ===============
 
 The part left inside is the period less the outside budget and the setup
-uncertainty. It covers the wire from the pin to the port register, or from
-the register to the pin. The chain budgets are large because the neighboring
-nodes are across the die, and the credits are in them because they cross to a
-neighbor too. Ports are
-driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+uncertainty. It covers the wire from the pin to the port register and, for
+``pilot_valid`` and ``pilot_first``, the logic into the register of
+``pilot_ready``, or from the register to the pin. The chain budgets are
+large because the neighboring nodes are across the die, and the credits are in
+them because they cross to a neighbor too. Ports are driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
 Inside the node every long hop has its own pipeline stage. A hop with no logic
 may cross about 450 um in one cycle at SS, and one with logic about 250 um.
