@@ -77,7 +77,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=ready_limit +seed=9",
       "+test=config_clear +seed=10",
-      "+test=idle_head +seed=11"
+      "+test=idle_head +seed=11",
+      "+test=config_reset_first +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,7 +174,8 @@ the following:
 
 * ``rst_n`` is not asserted.
 * Settings exist. Either the first beat of a slot has copied them since the
-  core reset, or CONFIG_VALID was 1 in the previous cycle.
+  core reset, or CONFIG_VALID was 1 in the previous cycle and no clear by
+  ``cfg_rst_n`` was due (specification, section Settings).
 * No accepted beat waits for its frame. User u writes frame ``u % 2``, which
   is busy while the transform of an earlier user still owns it.
 

@@ -455,6 +455,10 @@ seeing half a change. After a core reset nothing has been copied, and no beat
 is accepted until CONFIG_VALID is 1. The first beat 0 accepted after a core
 reset always copies the settings, with CHAIN_HEAD as it stood in the cycle
 before the beat was at the pins, even if CONFIG_VALID has been cleared since.
+The synchronized ``cfg_rst_n`` clears the configuration registers one ``clk``
+cycle after it reaches the core, and until the first copy ``pilot_ready``
+stays low from that cycle until the clear has ended, so that no clear falls
+between the cycle that admits the first beat 0 and its copy.
 
 Settings travel with their slot. The thresholds used by the transforms of a
 user, and the chain-head setting that the Gram phase of the slot uses and

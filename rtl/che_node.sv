@@ -63,6 +63,7 @@ module che_node #(
   logic         cfg_valid;
   logic         cfg_chain_head;
   logic [191:0] cfg_threshold;
+  logic         cfg_clear_due;
   logic         resync_request;
   logic         err_pilot_first;
   logic         err_chain_index;
@@ -150,6 +151,7 @@ module che_node #(
     .cfg_valid        (cfg_valid),
     .cfg_chain_head   (cfg_chain_head),
     .cfg_threshold    (cfg_threshold),
+    .cfg_clear_due    (cfg_clear_due),
     .resync_request   (resync_request),
     .err_pilot_first  (err_pilot_first),
     .err_chain_index  (err_chain_index),
@@ -175,6 +177,7 @@ module che_node #(
     .cfg_valid           (cfg_valid),
     .cfg_chain_head      (cfg_chain_head),
     .cfg_threshold       (cfg_threshold),
+    .cfg_clear_due       (cfg_clear_due),
     .err_pilot_first     (err_pilot_first),
     .tile_rst_n          (hub_rst_n),
     .tile_pilot_valid    (hub_pilot_valid),

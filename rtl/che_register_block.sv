@@ -16,6 +16,7 @@ module che_register_block (
   output logic         cfg_valid,
   output logic         cfg_chain_head,
   output logic [191:0] cfg_threshold,
+  output logic         cfg_clear_due,
   output logic         resync_request,
 
   input  logic         err_pilot_first,
@@ -90,9 +91,19 @@ module che_register_block (
   assign write_status = write_access && select_status;
   assign write_threshold = {8{write_access}} & select_threshold;
 
+  // Clear the configuration one cycle after the synchronized reset reaches the
+  // core, so that cfg_clear_due warns the sequencer a cycle ahead of each clear
+  logic config_clear_n;
+
+  always_ff @(posedge clk) begin
+    config_clear_n <= config_rst_n;
+  end
+
+  assign cfg_clear_due = !config_rst_n || !config_clear_n;
+
   // Configuration, cleared only by the configuration reset
   always_ff @(posedge clk) begin
-    if (!config_rst_n) begin
+    if (!config_clear_n) begin
       cfg_valid <= 1'b0;
       cfg_chain_head <= 1'b0;
       cfg_threshold <= '0;

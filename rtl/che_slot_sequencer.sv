@@ -19,6 +19,7 @@ module che_slot_sequencer #(
   input  logic         cfg_valid,
   input  logic         cfg_chain_head,
   input  logic [191:0] cfg_threshold,
+  input  logic         cfg_clear_due,
   output logic         err_pilot_first,
 
   // Tile commands, hub stage
@@ -220,7 +221,9 @@ module che_slot_sequencer #(
 
   // Classify the beat against the slot count. pilot_ready admits a beat only
   // while settings exist or CONFIG_VALID is 1, so every first beat starts a slot.
-  assign start_ok   = cfg_valid || settings_exist;
+  // Before the first copy it also waits out a configuration clear that is due,
+  // so that no clear lands between the admitting cycle and the copy.
+  assign start_ok   = (cfg_valid && !cfg_clear_due) || settings_exist;
   assign slot_start = in_valid && in_first;
   assign misplaced  = in_first && !waiting && (count != 9'd0);
   assign missing    = !in_first && !waiting && (count == 9'd0);
@@ -317,7 +320,8 @@ module che_slot_sequencer #(
   // the first one after a core reset, which pilot_ready admitted on the
   // CONFIG_VALID of two cycles earlier. That slot takes CHAIN_HEAD from the
   // same cycle, because a write that has cleared CONFIG_VALID since may have
-  // changed CHAIN_HEAD too. No threshold write can land in those two cycles.
+  // changed CHAIN_HEAD too. No threshold write can land in those two cycles,
+  // and no configuration clear either, since start_ok waits while one is due.
   assign take_settings = slot_start && (cfg_valid || !settings_exist);
 
   always_ff @(posedge clk) begin

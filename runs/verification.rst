@@ -646,3 +646,45 @@ Not covered: a ``cfg_rst_n`` within two cycles of the first beat 0 after a core
 reset still gives that slot zero thresholds with the old chain-head setting. The
 bench's runs now take 74 s in all (54 s before), over the 40 s at which the
 sign-off command notes that gatesim and mutants grow slow.
+
+Run V8: a configuration reset at the first beat 0 after a core reset
+--------------------------------------------------------------------
+
+The first beat 0 after a core reset is admitted on the CONFIG_VALID of the
+cycle before it is at the pins, and copied in the cycle after its acceptance.
+The synchronized ``cfg_rst_n`` cleared the thresholds as soon as it reached the
+core, so a clear that came in those two cycles gave the slot zero thresholds
+with the chain-head setting from before the reset. The register block now
+clears the configuration one ``clk`` cycle after the synchronized reset reaches
+it and tells the sequencer that a clear is due, and the sequencer keeps
+``pilot_ready`` low before the first copy while one is due.
+
+The new bench run ``config_reset_first`` writes THRESHOLD[0] = 0xFFFFFF and
+CONTROL = 3 after a core reset, drops ``cfg_rst_n`` in cycle A and offers beat
+0 from cycle A + k for k = 0 to 8, then writes the same settings again. It was
+run by ``signoff run signoff/che_node.toml --only lock,design,bench`` on the
+RTL before the mend (commit a1b71c0) and after it:
+
+.. table:: config_reset_first before and after the mend
+
+   ======  ==========================================  ==========================
+   k       before                                      after
+   ======  ==========================================  ==========================
+   0, 1    accepted, settings from before the reset    the same
+   2       accepted, thresholds cleared, 64 errors     accepted, settings from
+                                                       before the reset
+   3       accepted, thresholds cleared, 64 errors     waits for CONFIG_VALID
+   4 to 8  waits for CONFIG_VALID                      waits for CONFIG_VALID
+   ======  ==========================================  ==========================
+
+The line of the run before the mend::
+
+   ERROR at cycle 12955: merged entry 0: got index 0 delta 0000008000000000, expected index 0 delta 0000000000000000
+
+After the mend all 11 runs of the node bench pass (89 s in all on a loaded
+machine). Seeds 21 to 24, which move the ``cfg_clk`` phase, gave the same split,
+and a scratch copy built with BUTTERFLIES = 2 failed k = 2 and 3 before the mend
+and passed after it; neither is in the repository. Since the settings written
+after the reset equal those before it, the run tells the two outcomes apart by
+the cycle of acceptance alone. The run allows the settings from before the
+reset for beats accepted up to 8 cycles after A, a window of the bench's own.

@@ -2104,6 +2104,135 @@ module che_node_tb;
     check_status("after the settings changes");
   endtask
 
+  // Beat 0 of the first slot after a core reset, offered from cycle A + k, where cycle A is the first clk
+  // cycle that samples cfg_rst_n low. CONTROL = 3 and THRESHOLD[0] = 0xFFFFFF are written before the
+  // reset and again after it, so the slot must zero user 0 and run as a head whichever side it lands on.
+  task automatic test_config_reset_first();
+    localparam int OFFSETS = 9;
+    localparam real EDGE_MARGIN_NS = 0.05;
+    int flat_base;
+    int marked;
+    int early;
+    int late;
+    int errors_before;
+    longint fall_cycle;
+    longint offered_at;
+    bit taken_early;
+    bit full_slot;
+    string outcome;
+    real period;
+    real clk_edge;
+    real fall_ns;
+    real fall_phase;
+    real offer_ns;
+    flat_base = case_base[FLAT];
+    check_user_zero_matters(flat_base);
+    check_user_zero_matters(flat_base + 1);
+    reset_both();
+
+    // Measure the simulated clk period
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge clk);
+    period = $realtime - clk_edge;
+
+    early = 0;
+    late = 0;
+    for (int k = 0; k < OFFSETS; k++) begin
+      core_reset_pulse(RESET_CYCLES);
+      reg_write_check(ADDR_THRESHOLD, 32'h00FF_FFFF);
+      reg_write_check(ADDR_CONTROL, 32'h3);
+      marked = marked_accepted;
+      errors_before = errors;
+
+      // Pick a cfg_clk edge for the reset that no clk edge meets
+      do begin
+        next_cfg_cycle();
+        fall_ns = $realtime + CFG_PERIOD_NS;
+        @(posedge clk);
+        clk_edge = $realtime;
+        fall_phase = fall_ns - clk_edge - period * $floor((fall_ns - clk_edge) / period);
+      end while (fall_phase < EDGE_MARGIN_NS || fall_phase > period - EDGE_MARGIN_NS);
+
+      // Queue beat 0 a quarter period after edge A + k - 2, so that the source drives it at edge A + k - 1
+      offer_ns = fall_ns - fall_phase + period * real'(k - 1) + period / 4.0;
+      $display("config_reset_first: k = %0d, cfg_rst_n falls at %0.3f ns, beat 0 queued at %0.3f ns (cycle %0d)",
+               k, fall_ns, offer_ns, cycle);
+
+      // Drop the configuration with beat 0 on its way
+      kept_head = mirror_head;
+      for (int u = 0; u < USERS; u++)
+        kept_threshold[u] = mirror_threshold[u];
+      valid_clear_in_flight = 1'b1;
+      fall_cycle = -1;
+      offered_at = -1;
+      fork
+        cfg_reset_pulse(CFG_RESET_CYCLES);
+        begin
+          #(offer_ns - $realtime);
+          push_slot(flat_base + k % 2);
+          wait (pilot_valid === 1'b1 && pilot_first === 1'b1);
+          offered_at = cycle + 1;
+        end
+        begin
+          // Keep the held settings for as long as the bench lets pilot_ready stay high
+          wait (cfg_rst_n === 1'b0);
+          @(posedge clk);
+          #(period / 4.0);
+          fall_cycle = cfg_reset_cycle + 1;
+          while (cycle < cfg_reset_cycle + 8) begin
+            @(posedge clk);
+            #(period / 4.0);
+          end
+          valid_clear_in_flight = 1'b0;
+        end
+      join
+      if (offered_at - fall_cycle != k)
+        fail($sformatf("bench: beat 0 reached the pins in cycle A + %0d, planned A + %0d", offered_at - fall_cycle,
+                       k));
+
+      // Classify the round
+      taken_early = marked_accepted > marked;
+      if (taken_early) begin
+        early++;
+        $display("config_reset_first: k = %0d, beat 0 accepted in cycle A + %0d, before the settings returned", k,
+                 model_first_beat - fall_cycle);
+      end else begin
+        late++;
+        $display("config_reset_first: k = %0d, beat 0 waits for CONFIG_VALID", k);
+      end
+
+      // Write the settings again. A slot that waited repeats the first one that did, so only that one
+      // runs on past beat 0.
+      full_slot = taken_early || late == 1;
+      if (!full_slot)
+        while (pilot_queue.size() > 1)
+          void'(pilot_queue.pop_back());
+      reg_write_check(ADDR_THRESHOLD, 32'h00FF_FFFF);
+      reg_write_check(ADDR_CONTROL, 32'h3);
+      wait_marked_beat(marked + 1, 200, "beat 0 after CONFIG_VALID was set again");
+      if (!taken_early && marked_accepted > marked)
+        $display("config_reset_first: k = %0d, beat 0 accepted in cycle A + %0d, after CONFIG_VALID was set again",
+                 k, model_first_beat - fall_cycle);
+      if (full_slot)
+        wait_phases(1, $sformatf("the slot whose beat 0 came %0d cycles after cfg_rst_n fell", k));
+      if (taken_early)
+        outcome = "copied the settings held before the reset";
+      else if (full_slot)
+        outcome = "copied the settings written again";
+      else
+        outcome = "stopped after beat 0";
+      $display("config_reset_first: k = %0d done, %s, %0d errors (cycle %0d)", k, outcome, errors - errors_before,
+               cycle);
+    end
+    $display("config_reset_first: beat 0 taken before the settings returned in %0d rounds, after them in %0d",
+             early, late);
+    if (early == 0 || late == 0)
+      fail("bench: the offsets did not reach both sides of the configuration reset");
+    wait_until(QUIET, 0, "the last configuration reset");
+    check_status("after the configuration resets");
+  endtask
+
   // One entry for a head to drop: a marker with zero delta, or a Gram index with a random delta
   task automatic push_dropped(input logic [8:0] index);
     UpBlock block;
@@ -2214,6 +2343,7 @@ module che_node_tb;
       "credits": test_credits();
       "ready_limit": test_ready_limit();
       "config_clear": test_config_clear();
+      "config_reset_first": test_config_reset_first();
       "idle_head": test_idle_head();
       default: fail({"unknown test ", test_name});
     endcase

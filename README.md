@@ -91,7 +91,7 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
 - The node is not signed off, and its layout must be run again on the top's new RTL (commit e55a31c) and the shift mode that times the scan enable. Run N44 does so on T15's views. At the clock tree the leaves that spanned the pilot band are split by copies of their buffer (the pilot input registers within 695.7 to 712.5 ps at SS), and the tree needed 1,557 hold cells against N33's 203, 800 of them on the pilot inputs, for a cause not yet read. Global routing ends without overflow after its 20 extra iterations (2,670 s), with setup -18.6 ps on the chain inputs, whose four hold cells take 194 ps of a window of about 198 ps at SS; the repair stage now first takes out of paths that miss setup the hold cells that their hold slack can spare (`flow/node/hold_trim.tcl`: 84 cells in N44). Detailed routing took 1 h 52 min and left one short, where a held clock wire of the clock stage covers a buffer's output pin (as in SN6); the clock stage routes the clock nets with every other net set special, so nothing keeps the clock wires off those nets' pins. The repair stage's first round met every endpoint on its own figures, but on the new route's extraction setup misses by 173.5 ps at SS on 103 endpoints, behind BUFx2 cells that its slew repair put on long nets judged on wire load models, with 450 slew and 3 capacitance pins and the same short; the stage's second round, which sizes on the first round's extraction, has not run on N44 (`runs/node_routing.rst`). The stage now puts placement estimates under the routed extraction, so that the nets it makes are estimated rather than judged on wire load models (commit 7ca8025; on N44's route the slew repair then gave that net a BUFx16f, and the path met by 298.5 ps in a session outside the flow), and runs one round by default (`NODE_ECO_ROUNDS`, 2 for the second); this has not run in the flow. On the RTL before that change, run SN6 on N43 ended SIGNOFF OPEN: 23 checks passed, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner (+5.7 ps), power, the grid and the RTL proof, and every miss stands in `signoff/pending`: setup -53.4 ps at SS on 25 endpoints of the delta tree; 115 corner-spacing markers (deck: 36 M2.S.6, 64 M3.S.6) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 45.8 ps on one register and 20 clock pins over 60 ps at TT, all on one gated leaf 177 um long; 479 slew pins (the scan enable repeaters and the first repair round's buffers) and 4 capacitance pins. Next: a last detailed-routing pass with the clock nets released (corner spacing and the short), the slew repair kept from blind buffers, and more setup margin for the delta tree.
-- A `cfg_rst_n` within two cycles of the first beat 0 after a core reset gives that slot zero thresholds with the chain-head setting from before the reset; no bench run covers it (run V7). The node bench's runs take 74 s in all, over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
+- The node bench's runs take about 90 s in all (run V8), over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
