@@ -9,6 +9,7 @@ source $::env(NODE_FLOW)/corners.tcl
 source $::env(NODE_FLOW)/capacity.tcl
 source $::env(NODE_FLOW)/shift_hold.tcl
 source $::env(NODE_FLOW)/hold_trim.tcl
+source $::env(NODE_FLOW)/far_leaves.tcl
 set eco $::env(ECO_NAME)
 stage_start $eco
 set build $::env(BUILD_DIR)
@@ -103,6 +104,11 @@ set held [held_nets]
 hold_routes $held
 node_route_capacity $::env(NODE_TOP_LAYER) $::env(ROUTE_ADJUSTMENT) $::env(ROUTE_UPPER_ADJUSTMENT)
 global_route -start_incremental
+
+# Buffer the clock leaves far from their registers ahead of the repairs, which then
+# see their registers' new clock arrival (far_leaves.tcl)
+set far_buffers [buffer_far_leaves 50.0 BUFx8_ASAP7_75t_L]
+puts "$eco: [llength $far_buffers] clock leaves got a buffer beside their registers"
 
 # Repair slew, then setup past its margin, then hold past its margin
 # Nets that repair changes were judged by wire load models before the placement
@@ -394,8 +400,14 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $longer] 0 9] {
 # session counted more violations (N32: 24,591, 63,757 and 136,996 at 20% of the
 # 0th iteration). The detailed route from the guides never met it, and takes about
 # an hour (N38: 63 minutes on 14 threads, one marker), so the repaired node is
-# routed the same way: the held clock nets stay held as special wiring, and the
-# other signal nets lose their wires and are routed from their guides.
+# routed the same way: every signal net loses its wire and is routed from its guides.
+#
+# The clock nets go with them this time, from the guides of the clock stage, so
+# that their layers and paths stay. Held as special wiring, a clock wire was judged
+# only as blockage: one covered a buffer's output pin (a short in runs N42 and N44),
+# and the router counted no corner spacing to them (95 markers at sign-off in run
+# SN7).
+release_routes $held
 set destroyed 0
 set unguided 0
 foreach net [$block getNets] {
@@ -414,7 +426,7 @@ if {$unguided} {
   error "$unguided nets have no guides for the full route"
 }
 set_propagated_clock [all_clocks]
-set markers [route_beside_held $held [report_dir]/${eco}_drc.rpt]
+set markers [route_beside_held {} [report_dir]/${eco}_drc.rpt]
 puts "$eco: $markers routing markers left"
 if {![design_is_routed]} {
   error "nets are left unrouted"
