@@ -212,9 +212,10 @@ $(NODE_BUILD)/5_2_route.odb: $(NODE_STAMPS)/route | $(NODE_LOGS)
 # Repair on the routed node's own extraction, and route the changed nets again
 # Each extraction runs in a session that writes no database, since it drops the
 # router's patches: before the repair, and after it for the report.
-# Two rounds: the first repairs slew, setup and hold on the route's extraction; the
-# second repairs setup by sizing alone and hold on the first round's extraction,
-# since the first round's new nets were judged without parasitics (eco.tcl)
+# Two rounds, each repairing slew, setup and hold: the first on the route's
+# extraction, the second on the first round's. Nets that the first round's repair
+# judged on straight estimates came out of the full route up to three times as long
+# (run E19), and the second round sees them as routed.
 NODE_ECO_ENV = NODE_TOP_LAYER=$(NODE_TOP_LAYER) NODE_HOLD_MARGIN=$(NODE_HOLD_MARGIN) NODE_SETUP_MARGIN=$(NODE_ECO_SETUP_MARGIN) \
 	ROUTE_ADJUSTMENT=$(NODE_ROUTE_ADJUSTMENT) ROUTE_UPPER_ADJUSTMENT=$(NODE_ROUTE_UPPER_ADJUSTMENT) ROUTE_CONGESTION_ITERATIONS=$(NODE_CONGESTION_ITERATIONS)
 $(NODE_BUILD)/5_3_eco_1.odb: $(NODE_STAMPS)/eco | $(NODE_LOGS)
@@ -230,7 +231,7 @@ $(NODE_BUILD)/5_3_eco.odb: $(NODE_STAMPS)/eco_2 | $(NODE_LOGS)
 		echo "NODE_ECO_ROUNDS must be 1 or 2, not $(NODE_ECO_ROUNDS)" >&2; exit 1; \
 	fi
 	@if [ "$(NODE_ECO_ROUNDS)" = 2 ]; then \
-		$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco ECO_INPUT=5_3_eco_1.odb ECO_INPUT_SPEF=5_3_eco_1.spef ECO_SLEW_REPAIR=0 ECO_SETUP_MOVES=sizeup$(COMMA)swap,eco,5_3_eco) && \
+		$(call node_openroad,$(NODE_ECO_ENV) ECO_NAME=5_3_eco ECO_INPUT=5_3_eco_1.odb ECO_INPUT_SPEF=5_3_eco_1.spef ECO_SLEW_REPAIR=1 ECO_SETUP_MOVES=sizeup$(COMMA)swap$(COMMA)buffer,eco,5_3_eco) && \
 		$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_3_eco_report ECO_DATABASE=5_3_eco.odb ECO_SPEF=5_3_eco.spef ECO_REPORT=1,eco_timing,5_3_eco_report); \
 	fi
 

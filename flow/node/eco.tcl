@@ -111,15 +111,13 @@ set far_buffers [buffer_far_leaves 50.0 BUFx8_ASAP7_75t_L]
 puts "$eco: [llength $far_buffers] clock leaves got a buffer beside their registers"
 
 # Repair slew, then setup past its margin, then hold past its margin
-# Nets that repair changes were judged by wire load models before the placement
-# estimates went under the extraction: in run N42 the slew repair put a
-# BUFx2 (wire23886) on a net that came out at 45 fF, 130 ps of wire, and its paths
-# into the chain merge's store missed setup by up to 104 ps. The second round of
-# the stage (ECO_SLEW_REPAIR 0, setup by sizing and pin swaps alone) repairs on
-# the first round's extraction without new nets but for hold buffers, which sit
-# beside their loads. The setup margin leaves room for the detailed router's
-# changes to the wires that the repair does not touch, since the stage routes
-# every signal net again.
+# Nets that the repair makes or changes are judged on placement estimates, which
+# cannot see a detour: in run E19 such nets between the hub and the lanes came out
+# of the full route with up to three times the wire of a straight route. The
+# second round repairs on the first round's extraction, where those nets stand as
+# routed. The setup margin leaves room for the detailed router's changes to the
+# wires that the repair does not touch, since the stage routes every signal net
+# again.
 set repair_clock [clock seconds]
 # Lift the scan controls' case analysis while repairing slew, since sign-off judges
 # the slew on their trees in both modes, then hold them low again as the func SDC does.
