@@ -134,7 +134,7 @@ N44,2026-12-27,che_node,e55a31c,repair,5.9,0.0,10.0,,,,,"first round only (NODE_
 N44,2026-12-27,che_node,e55a31c,repair route,-173.5,-5397.5,-0.2,,1,,,"full detailed route 1 h 51 min on 14 threads: 39,302, 9,736, 7,447, 1,266 ... 1; extraction: 103 setup endpoints, worst through the slew repair's BUFx2 wire23834 on 69.3 fF; 1 hold endpoint; 450 slew, 3 capacitance; the route stage's short again"
 N44,2026-12-27,che_node,e55a31c,vt recovery,-173.5,,-0.2,,,,50489,"on the first repair round: top SLVT 5.2% -> 0.4%, LVT 44.3% -> 35.0%, RVT 50.5% -> 64.5%; leakage at TT 0.853 -> 0.825 mW in the flow (0.773 mW in tiles and SRAMs); every figure of both modes held where it stood"
 H5,2026-12-27,che_node,e55a31c,hand-off,-184.2,,-0.2,,,,,"N44 final database (one repair round, SN7); make handoff-check-node NODE_ECO_ROUNDS=1: six SDCs read alone (5,395 and 5,293 commands); OpenSTA on the hand-off views alone within 1.65 ps of the flow in every mode and corner"
-V8,2026-12-27,che_node,3061ff6,bench,,,,,,,,"config_reset_first fails on a1b71c0's RTL (k = 2 and 3: thresholds cleared, 64 errors each) and passes after the mend (k = 0 to 2 take the settings from before the reset, 3 to 8 wait for CONFIG_VALID); 11 bench runs pass, 89 s"
+V8,2026-12-27,che_node,3061ff6,bench,,,,,,,,"config_reset_first fails on a1b71c0's RTL (k = 2 and 3: thresholds cleared, 64 errors each) and passes after the mend (k = 0 to 2 take the settings from before the reset, 3 to 8 wait for CONFIG_VALID); 11 bench runs pass, 89 s; coverage 3 of 3, mutants 2 of 2 (survivors 1, 12, 21, 94), mutant proofs 8 of 8; xprop, two-node reset and SRAM reset pass"
 E19,2026-12-27,che_node,e55a31c,repair route,-90.9,-1538.7,1.3,,5,,,"N44's route, repair stage of 2ed2cd7 without far-leaf buffers in a scratch checkout (THREADS=10): estimates under the extraction, clock nets released for the full route (2 h 35 min); 93 hold cells trimmed, 278 slew buffers, 239 hold buffers; 75 setup endpoints, 244 slew pins; 4 shorts and 1 spacing in the row channel, none on a clock wire over a pin or corner spacing; detoured hub-to-lane nets 2.2 to 3.0 times a straight route"
 E20,2026-12-27,che_node,e55a31c,repair trial,-730.2,,,,,,,"session outside the flow on N44's route: new nets estimated with 2.5 times the signal wire RC; 1,142 slew buffers on 467 nets, setup repair left 402 endpoints; not taken"
 N45,2026-12-27,che_node,3061ff6,global route,32.8,0,-102.4,0,,,,"T15 views; 43,391 cells placed; 2,561 s, 20 extra iterations, overflow 0"

@@ -682,7 +682,10 @@ The line of the run before the mend::
    ERROR at cycle 12955: merged entry 0: got index 0 delta 0000008000000000, expected index 0 delta 0000000000000000
 
 After the mend all 11 runs of the node bench pass (89 s in all on a loaded
-machine). Seeds 21 to 24, which move the ``cfg_clk`` phase, gave the same split,
+machine). ``--only lock,design,bench,coverage,mutants`` passed coverage (3 of
+3) and mutants (2 of 2, with the same four survivors 1, 12, 21 and 94), and
+``make mutant-proofs`` proves the four again (8 of 8). ``make xprop``, ``make
+two-node-reset`` and ``make sram-reset`` pass. Seeds 21 to 24, which move the ``cfg_clk`` phase, gave the same split,
 and a scratch copy built with BUTTERFLIES = 2 failed k = 2 and 3 before the mend
 and passed after it; neither is in the repository. Since the settings written
 after the reset equal those before it, the run tells the two outcomes apart by
