@@ -10,15 +10,15 @@ The picture shows the final node of run N43 (the RTL before commit e55a31c), whi
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and its shift mode now times the scan enable (commit cb0075f). Every node layout so far (runs N21 to N43) and its sign-off (SN4 to SN6) is of the RTL before that change, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 lays out the new RTL on T15's views through global routing (no overflow), detailed routing (one short) and the repair stage's first round, whose extraction misses setup by 173.5 ps at SS on 103 endpoints behind a buffer of its slew repair, the fault of N42 that the second round mended there (`runs/node_routing.rst`). Sign-off run SN7 on N44 was stopped inside its DRC check at the session's end; of the checks that ended, 19 passed (among them IR drop, power, the grid, the RTL proof, the bench, gate-level simulation, mutants and the SDC), port skew now passes, and setup (-173.5 ps at SS), hold (-0.25 ps at FF on one endpoint), slew (449 pins), capacitance (3 pins), clock slew (4 pins at TT), 95 corner-spacing markers beside held clock nets and one short stay open (`signoff/pending`). Its crossings check found the shift mode's 199 paths from `cfg_rst_n` around the reset synchronizers, which now stand as static in that mode with the integration notes asking for `cfg_rst_n` held high while `scan_mode` is 1 (the check alone then passed). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5) and e55a31c (run V7).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 laid out e55a31c's top, and sign-off run SN7 on it (stopped inside its DRC check) passed 19 checks, port skew among them, and left setup (-173.5 ps at SS), slew, clock slew on the estimate store's write registers, 95 corner-spacing markers beside held clock nets and one short open (`signoff/pending`). The repair stage now buffers clock leaves far from their registers and routes the clock nets with the signals in its full detailed route; on N44's route (run E19) that left no marker against a clock net and took setup to -90.9 ps, the rest on long nets that the router took round the row channel. Run N45 lays out the top of commit 3061ff6 on T15's views (`runs/node_routing.rst`). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,145 | node bench workload, e55a31c (run V7) |
-| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, e55a31c (run V7) |
-| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 5 with the chain-in relay (4 before, run V4) | node bench workload, e55a31c (run V7) |
+| slot update (`bench_slot_cycles`) | 4,500 cycles | 4,145 | node bench workload, 3061ff6 (run V8) |
+| Gram phase (`bench_gram_cycles`) | 288 cycles | 288 | node bench workload, 3061ff6 (run V8) |
+| chain pass-through (`bench_chain_latency_cycles`) | 5 cycles | 5 with the chain-in relay (4 before, run V4) | node bench workload, 3061ff6 (run V8) |
 | tile cells (synthesized) | about 49,000 planned (28,000 in the first plan, specification section Tile size), limit 56,000 | 48,882 | run ST8, 2cb85d2 |
-| top cells (synthesized) | about 38,000 planned (16,000 in the first plan), limit 32,000 with 1.5 times that allowed in the synthesized netlist | 37,897 in all (38,361 before the sequencer's held-beat stage went) | node synthesis, e55a31c (run N44) |
+| top cells (synthesized) | about 38,000 planned (16,000 in the first plan), limit 32,000 with 1.5 times that allowed in the synthesized netlist | 37,919 in all (37,897 on e55a31c, 38,361 before the sequencer's held-beat stage went) | node synthesis, 3061ff6 (run N45) |
 | tile setup and hold, every mode and corner, extracted, 5% OCV | met | setup +10.6 ps, hold +11.6 ps after Vt recovery, with 25 ps of hold margin at every data port, and the scan enable timed in the shift mode (setup +3,415.3 ps there) | run ST12 on T15, cb0075f |
 | tile DRC, LVS, routing, placement, grid | clean | clean | run ST12 |
 | tile static IR drop | 0.4% (the tile's share of 2.5%) | 0.29% | run ST12 |
@@ -40,8 +40,8 @@ The node is not signed off. Its top RTL changed at commit e55a31c, which mends t
 | node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.5%, LVT 36.5%, RVT 63.0% of the top's 50,037 cells after Vt recovery on N43 (N42: 0.5%, 62.9%; before recovery SLVT 7.6%, RVT 47.1%) | runs N43, N42, `make figures-vt-node` on N42 |
 | channels between tiles | at most 12 um | 11.66 um in the rows, row channel 11.34 um (17.82 um up to run N23) | run N24, `scripts/check_floorplan.py`, `scripts/channels.tcl` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass, among them a release 66 cycles apart with the downstream node first (the bound) and 4,096 with the upstream node first; the 3 bad cases show one credit lost at 67 cycles, the stall at 128 and CHAIN_CREDIT_ERROR | `make two-node-reset`, run V2 |
-| coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, e55a31c (node, run V7) and f97349c (tile) |
-| mutants | 26 of 30, 14 of 20 control | node 27 and 19 with the bench's SRAM access counts, tile 30 and 20; the node's four survivors (1, 12, 21 and 94) proved equivalent on their own units, 12 and 21 together with a proof that the node keeps the condition of their unit's proof | signoff mutants on e55a31c (node, run V7) and 729e738 (tile, run V3), `make mutant-proofs` (runs V6 and V7) |
+| coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, 3061ff6 (node, run V8) and f97349c (tile) |
+| mutants | 26 of 30, 14 of 20 control | node 27 and 19 with the bench's SRAM access counts, tile 30 and 20; the node's four survivors (1, 12, 21 and 94) proved equivalent on their own units, 12 and 21 together with a proof that the node keeps the condition of their unit's proof | signoff mutants on 3061ff6 (node, run V8) and 729e738 (tile, run V3), `make mutant-proofs` (runs V6 to V8) |
 | scan shift through every chain | all chains | tile chain of 7,052 flops on its final netlist (run T12); the node's 17 chains of 80 to 7,753 flops on the final netlists of N21 and T12, 4,364 bits checked, 0 mismatches | `make scan-sim-tile scan-sim-node`, 5b33552 |
 | no unknown control output after reset | none | none in 6,502 clk and 526 cfg_clk cycles | `make xprop`, 1bf3fc2 (with the SRAM models that count their accesses) |
 
@@ -90,12 +90,12 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off, and its layout must be run again on the top's new RTL (commit e55a31c) and the shift mode that times the scan enable. Run N44 does so on T15's views. At the clock tree the leaves that spanned the pilot band are split by copies of their buffer (the pilot input registers within 695.7 to 712.5 ps at SS), and the tree needed 1,557 hold cells against N33's 203, 800 of them on the pilot inputs, for a cause not yet read. Global routing ends without overflow after its 20 extra iterations (2,670 s), with setup -18.6 ps on the chain inputs, whose four hold cells take 194 ps of a window of about 198 ps at SS; the repair stage now first takes out of paths that miss setup the hold cells that their hold slack can spare (`flow/node/hold_trim.tcl`: 84 cells in N44). Detailed routing took 1 h 52 min and left one short, where a held clock wire of the clock stage covers a buffer's output pin (as in SN6); the clock stage routes the clock nets with every other net set special, so nothing keeps the clock wires off those nets' pins. The repair stage's first round met every endpoint on its own figures, but on the new route's extraction setup misses by 173.5 ps at SS on 103 endpoints, behind BUFx2 cells that its slew repair put on long nets judged on wire load models, with 450 slew and 3 capacitance pins and the same short; the stage's second round, which sizes on the first round's extraction, has not run on N44 (`runs/node_routing.rst`). The stage now puts placement estimates under the routed extraction, so that the nets it makes are estimated rather than judged on wire load models (commit 7ca8025; on N44's route the slew repair then gave that net a BUFx16f, and the path met by 298.5 ps in a session outside the flow), and runs one round by default (`NODE_ECO_ROUNDS`, 2 for the second); this has not run in the flow. On the RTL before that change, run SN6 on N43 ended SIGNOFF OPEN: 23 checks passed, among them IR drop (VDD 1.18%, VSS 1.55%), the die area (357,684 um²), hold at every mode and corner (+5.7 ps), power, the grid and the RTL proof, and every miss stands in `signoff/pending`: setup -53.4 ps at SS on 25 endpoints of the delta tree; 115 corner-spacing markers (deck: 36 M2.S.6, 64 M3.S.6) between signal wires and the clock nets that detailed routing holds as special wiring, whose corner spacing the router does not judge; one short where a held clock wire crosses a buffer's output pin; port skew 45.8 ps on one register and 20 clock pins over 60 ps at TT, all on one gated leaf 177 um long; 479 slew pins (the scan enable repeaters and the first repair round's buffers) and 4 capacitance pins. Next: a last detailed-routing pass with the clock nets released (corner spacing and the short), the slew repair kept from blind buffers, and more setup margin for the delta tree.
+- The node is not signed off, and its layout must be run again on the top's new RTL (commits e55a31c and 3061ff6) and the shift mode that times the scan enable. Run N45 does so on T15's views: 37,919 cells synthesized, 43,391 placed; global routing ends without overflow after its 20 extra iterations (2,561 s), with setup +32.8 ps and hold -102.4 ps on routed estimates before any repair. Its detailed route, repair stage, Vt recovery and sign-off have not ended yet. Run N44 (e55a31c) left three faults that the repair stage now meets: a held clock wire of the clock stage covered a buffer's output pin (a short), the router judged no corner spacing against held clock wiring (95 markers in SN7), and the tree builder put the estimate store's write-gate leaf buffers up to 129.7 um from their registers (clock slew 89.4 ps at TT). The full detailed route of the repair stage now takes the clock nets with the signals, from the clock stage's guides, and leaves whose registers lie over 50 um from their buffer get a BUFx8 beside them (`flow/node/far_leaves.tcl`). On N44's route (run E19, without the far-leaf buffers) that left no marker against a clock net, and the extraction read setup -90.9 ps at SS (75 endpoints) and 244 slew pins, on nets between the hub and the lanes that came out of the full route 2.2 to 3.0 times as long as a straight route, which the placement estimates under the extraction cannot foresee; 4 shorts and 1 spacing marker stayed in the row channel. The stage's second round (`NODE_ECO_ROUNDS=2`) now repairs slew and setup with buffers on the first round's extraction, where those nets stand as routed; it has not run. A blanket factor on the estimates made things worse (run E20). Next: N45's repair stage, a second round if its extraction misses, then Vt recovery, the final stage and a full sign-off with DRC, which takes more than an hour at the top.
 - The node bench's runs take about 90 s in all (run V8), over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
 - The clock-tree stage stitches the core scan chains again by clock leaf and repairs hold with the platform's HB delay cells before buffers, which took the hold cells from 16,731 (N26) to 347 (N29) and 19 (N30) at the clock tree (`runs/node_clock_tree.rst`).
-- The repair stage on the routed node's own extraction (`make node-eco`) and the node's Vt recovery stage (`make node-vt`) are in the flow between detailed routing and the final stage. The repair stage now extracts in sessions of their own that write no database, since an extraction drops the router's patches from every wire it keeps, and the repaired database would have lost them on every net that the repair left alone. Neither stage has run to its end on a routed node. On N32 the repair stage repaired hold but left setup at -418.5 ps on the detoured wires; on N38 it met every endpoint on the routed extraction (setup +0.4 ps, hold +6.1 ps, with 851 new cells). Both times its ECO route, which kept the other nets' wires, stopped on a flip-flop's scan enable pin without an access point beside new cells (DRT-1231), and a retry in the same session only counted more violations. The stage now routes the repaired node in detail from the guides with every signal wire gone and the held clock nets held, as the route stage does: on N38 it met no DRT-1231 and left 2 markers, and hold is met on its extraction (+18.4 ps at SS, +4.4 ps at FF), but setup reads -478.5 ps at SS on 213 endpoints against -90.1 ps before repair, with long wires on the delta tree's paths, whose cause is not yet read (runs/node_routing.rst, N38's repair stage with the full route); legalizes its new and resized cells with a site free on each side, and repairs hold for the shift mode as well (`flow/node/shift_hold.tcl`), since nothing repaired the raw resets' hold in that mode. The Vt stage ran on N32's routed database as a trial (runs VT1 and VT2): it now keeps the registers' flavor, since their clock pins move the mean clock arrival that the port budgets count from (VT1 failed the shift mode's hold at the core reset synchronizer by 2.1 ps), and VT2 then held every figure of both modes at all three corners in 18 minutes.
+- The repair stage on the routed node's own extraction (`make node-eco`) and the node's Vt recovery stage (`make node-vt`) are in the flow between detailed routing and the final stage. The repair stage now extracts in sessions of their own that write no database, since an extraction drops the router's patches from every wire it keeps, and the repaired database would have lost them on every net that the repair left alone. Neither stage has run to its end on a routed node. On N32 the repair stage repaired hold but left setup at -418.5 ps on the detoured wires; on N38 it met every endpoint on the routed extraction (setup +0.4 ps, hold +6.1 ps, with 851 new cells). Both times its ECO route, which kept the other nets' wires, stopped on a flip-flop's scan enable pin without an access point beside new cells (DRT-1231), and a retry in the same session only counted more violations. The stage now routes the repaired node in detail from the guides with every signal wire gone (since run E19 the clock nets' too): on N38, with the clock nets held, it met no DRT-1231 and left 2 markers, and hold is met on its extraction (+18.4 ps at SS, +4.4 ps at FF), but setup reads -478.5 ps at SS on 213 endpoints against -90.1 ps before repair, with long wires on the delta tree's paths, whose cause is not yet read (runs/node_routing.rst, N38's repair stage with the full route); legalizes its new and resized cells with a site free on each side, and repairs hold for the shift mode as well (`flow/node/shift_hold.tcl`), since nothing repaired the raw resets' hold in that mode. The Vt stage ran on N32's routed database as a trial (runs VT1 and VT2): it now keeps the registers' flavor, since their clock pins move the mean clock arrival that the port budgets count from (VT1 failed the shift mode's hold at the core reset synchronizer by 2.1 ps), and VT2 then held every figure of both modes at all three corners in 18 minutes.
 - The hand-off SDC of each mode and corner is written with the port references resolved to the mean clock arrival at the registers, and the tile's reads alone and times within 0.63 ps of the flow in OpenSTA (run H1 on T13, `runs/handoff.rst`), and within 1.57 ps on the signed-off tile of run T14 (run H2). The node's six files read alone and its hand-off views time within 1.60 ps of the flow on N42's final database (run H3).
 - Sign-off reads the node's die as its bounding box: 357,684 um² in run SN5 against the specification's 358,300 um², with a row channel of 11.34 um (run N24, `runs/outline.rst`); SN4 had 363,484 um² with 17.82 um. `scripts/check_floorplan.py` checks the L's own area (293,478.4 um²) and every channel between tiles.
 - The node catches 27 of 30 mutants and 19 of 20 in control logic (runs V3 to V6), and `make mutant-proofs` proves its four survivors equivalent (run V6). Survivor 12, a pilot-buffer clock gate's clock inverted, is equivalent because the tile never reads the entry in the cycle of its write under the tile command protocol, which the sequencer is proved to keep when the core reset lasts the integration notes' minimum. Survivor 21 loads the estimate store's capture and operand registers in every cycle, which changes no word that a lane takes but costs power that no check measures. The sign-off still counts 27 of 30, since it does not try the node's survivors itself. The tile has none left.
