@@ -141,12 +141,12 @@ $(NODE_STAMPS)/grt: $(NODE_BUILD)/4_1_clocks.odb $(NODE_FLOW)/global_route.tcl $
 		flow/common/route.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS) $(NODE_GRT_REPAIR)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(NODE_STAMPS)/route: $(NODE_BUILD)/5_1_grt.odb $(NODE_FLOW)/detail_route.tcl $(NODE_FLOW)/clock_routes.tcl $(NODE_FLOW)/clock_lines.tcl \
+$(NODE_STAMPS)/route: $(NODE_BUILD)/5_1_grt.odb $(NODE_FLOW)/detail_route.tcl $(NODE_FLOW)/access_points.tcl $(NODE_FLOW)/clock_routes.tcl $(NODE_FLOW)/clock_lines.tcl \
 		flow/common/route.tcl $(NODE_COMMON) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/eco: $(NODE_BUILD)/5_2_route.odb $(NODE_FLOW)/eco.tcl $(NODE_FLOW)/eco_timing.tcl $(NODE_FLOW)/corners.tcl $(NODE_FLOW)/capacity.tcl \
-		$(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/hold_trim.tcl $(NODE_FLOW)/far_leaves.tcl $(NODE_FLOW)/clock_routes.tcl \
+		$(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/hold_trim.tcl $(NODE_FLOW)/far_leaves.tcl $(NODE_FLOW)/access_points.tcl $(NODE_FLOW)/clock_routes.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
 		$(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)

@@ -138,4 +138,4 @@ V8,2026-12-27,che_node,3061ff6,bench,,,,,,,,"config_reset_first fails on a1b71c0
 E19,2026-12-27,che_node,e55a31c,repair route,-90.9,-1538.7,1.3,,5,,,"N44's route, repair stage of 2ed2cd7 without far-leaf buffers in a scratch checkout (THREADS=10): estimates under the extraction, clock nets released for the full route (2 h 35 min); 93 hold cells trimmed, 278 slew buffers, 239 hold buffers; 75 setup endpoints, 244 slew pins; 4 shorts and 1 spacing in the row channel, none on a clock wire over a pin or corner spacing; detoured hub-to-lane nets 2.2 to 3.0 times a straight route"
 E20,2026-12-27,che_node,e55a31c,repair trial,-730.2,,,,,,,"session outside the flow on N44's route: new nets estimated with 2.5 times the signal wire RC; 1,142 slew buffers on 467 nets, setup repair left 402 endpoints; not taken"
 N45,2026-12-27,che_node,3061ff6,global route,32.8,0,-102.4,0,,,,"T15 views; 43,391 cells placed; 2,561 s, 20 extra iterations, overflow 0"
-N45,2026-12-27,che_node,3061ff6,detailed route,,,,,,,,"THREADS=14: converged to 2 markers in 1 h 30 min, then signal 11 in drt::io::Writer::updateDbAccessPoints (dbITerm::setAccessPoint); no database written; rerun on 12 threads"
+N45,2026-12-27,che_node,3061ff6,detailed route,,,,,,,,"THREADS=14: converged to 2 markers in 1 h 30 min, then signal 11 in drt::io::Writer::updateDbAccessPoints (dbITerm::setAccessPoint); no database written; on 12 threads the same markers in each iteration, stopped; the stored pin access points (12,155) are now cleared ahead of the route, which runs again on 14 threads"

@@ -3,6 +3,7 @@ source $::env(NODE_FLOW)/read_views.tcl
 source flow/common/route.tcl
 source $::env(NODE_FLOW)/clock_lines.tcl
 source $::env(NODE_FLOW)/clock_routes.tcl
+source $::env(NODE_FLOW)/access_points.tcl
 stage_start 5_2_route
 
 read_db $::env(BUILD_DIR)/5_1_grt.odb
@@ -12,6 +13,7 @@ setup_routing $::env(NODE_TOP_LAYER)
 # Route at most 24 iterations, so that a node that global routing left with overflow
 # still reaches its final database, and the markers left stand in the sign-off
 set_propagated_clock [all_clocks]
+clear_access_points
 
 # Route with the held clock nets set aside (route_beside_held), then release them
 # A report of the markers every ROUTE_DRC_STEP iterations (8 by default; 1 to map a

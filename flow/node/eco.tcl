@@ -10,6 +10,7 @@ source $::env(NODE_FLOW)/capacity.tcl
 source $::env(NODE_FLOW)/shift_hold.tcl
 source $::env(NODE_FLOW)/hold_trim.tcl
 source $::env(NODE_FLOW)/far_leaves.tcl
+source $::env(NODE_FLOW)/access_points.tcl
 set eco $::env(ECO_NAME)
 stage_start $eco
 set build $::env(BUILD_DIR)
@@ -424,6 +425,7 @@ if {$unguided} {
   error "$unguided nets have no guides for the full route"
 }
 set_propagated_clock [all_clocks]
+clear_access_points
 set markers [route_beside_held {} [report_dir]/${eco}_drc.rpt]
 puts "$eco: $markers routing markers left"
 if {![design_is_routed]} {
