@@ -139,3 +139,4 @@ E19,2026-12-27,che_node,e55a31c,repair route,-90.9,-1538.7,1.3,,5,,,"N44's route
 E20,2026-12-27,che_node,e55a31c,repair trial,-730.2,,,,,,,"session outside the flow on N44's route: new nets estimated with 2.5 times the signal wire RC; 1,142 slew buffers on 467 nets, setup repair left 402 endpoints; not taken"
 N45,2026-12-27,che_node,3061ff6,global route,32.8,0,-102.4,0,,,,"T15 views; 43,391 cells placed; 2,561 s, 20 extra iterations, overflow 0"
 N45,2026-12-27,che_node,3061ff6,detailed route,,,,,,,,"THREADS=14: converged to 2 markers in 1 h 30 min, then signal 11 in drt::io::Writer::updateDbAccessPoints (dbITerm::setAccessPoint); no database written; on 12 threads the same markers in each iteration, stopped; the stored pin access points (12,155) are now cleared ahead of the route, which runs again on 14 threads"
+N45,2026-12-27,che_node,3061ff6,detailed route,,,,,2,,,"access points cleared first (f28c824), THREADS=14: same markers per iteration, 2 left, 3,459 s, no crash; 2 M2 shorts at (630.5, 152.1) um against the held clock net clk_gate_pad_39419982 over their pins"

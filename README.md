@@ -90,7 +90,7 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off, and its layout must be run again on the top's new RTL (commits e55a31c and 3061ff6) and the shift mode that times the scan enable. Run N45 does so on T15's views: 37,919 cells synthesized, 43,391 placed; global routing ends without overflow after its 20 extra iterations (2,561 s), with setup +32.8 ps and hold -102.4 ps on routed estimates before any repair. Its detailed route converged to 2 markers in 1 h 30 min on 14 threads and then crashed while writing its pin access points back to the database (signal 11 in `dbITerm::setAccessPoint`), so the route and repair stages now clear the access points that earlier stages stored (`flow/node/access_points.tcl`) and the route runs again; its repair stage, Vt recovery and sign-off have not run. Run N44 (e55a31c) left three faults that the repair stage now meets: a held clock wire of the clock stage covered a buffer's output pin (a short), the router judged no corner spacing against held clock wiring (95 markers in SN7), and the tree builder put the estimate store's write-gate leaf buffers up to 129.7 um from their registers (clock slew 89.4 ps at TT). The full detailed route of the repair stage now takes the clock nets with the signals, from the clock stage's guides, and leaves whose registers lie over 50 um from their buffer get a BUFx8 beside them (`flow/node/far_leaves.tcl`). On N44's route (run E19, without the far-leaf buffers) that left no marker against a clock net, and the extraction read setup -90.9 ps at SS (75 endpoints) and 244 slew pins, on nets between the hub and the lanes that came out of the full route 2.2 to 3.0 times as long as a straight route, which the placement estimates under the extraction cannot foresee; 4 shorts and 1 spacing marker stayed in the row channel. The stage's second round (`NODE_ECO_ROUNDS=2`) now repairs slew and setup with buffers on the first round's extraction, where those nets stand as routed; it has not run. A blanket factor on the estimates made things worse (run E20). Next: N45's repair stage, a second round if its extraction misses, then Vt recovery, the final stage and a full sign-off with DRC, which takes more than an hour at the top.
+- The node is not signed off, and its layout must be run again on the top's new RTL (commits e55a31c and 3061ff6) and the shift mode that times the scan enable. Run N45 does so on T15's views: 37,919 cells synthesized, 43,391 placed; global routing ends without overflow after its 20 extra iterations (2,561 s), with setup +32.8 ps and hold -102.4 ps on routed estimates before any repair. Its detailed route converged to 2 markers in 1 h 30 min on 14 threads and then crashed while writing its pin access points back to the database (signal 11 in `dbITerm::setAccessPoint`), so the route and repair stages now clear the access points that earlier stages stored (`flow/node/access_points.tcl`); run again so, the route ended without a crash in 58 minutes with 2 markers, M2 shorts where a held clock wire covers two pins, which the repair stage's full route is there to mend. Its repair stage, Vt recovery and sign-off have not run. Run N44 (e55a31c) left three faults that the repair stage now meets: a held clock wire of the clock stage covered a buffer's output pin (a short), the router judged no corner spacing against held clock wiring (95 markers in SN7), and the tree builder put the estimate store's write-gate leaf buffers up to 129.7 um from their registers (clock slew 89.4 ps at TT). The full detailed route of the repair stage now takes the clock nets with the signals, from the clock stage's guides, and leaves whose registers lie over 50 um from their buffer get a BUFx8 beside them (`flow/node/far_leaves.tcl`). On N44's route (run E19, without the far-leaf buffers) that left no marker against a clock net, and the extraction read setup -90.9 ps at SS (75 endpoints) and 244 slew pins, on nets between the hub and the lanes that came out of the full route 2.2 to 3.0 times as long as a straight route, which the placement estimates under the extraction cannot foresee; 4 shorts and 1 spacing marker stayed in the row channel. The stage's second round (`NODE_ECO_ROUNDS=2`) now repairs slew and setup with buffers on the first round's extraction, where those nets stand as routed; it has not run. A blanket factor on the estimates made things worse (run E20). Next: N45's repair stage, a second round if its extraction misses, then Vt recovery, the final stage and a full sign-off with DRC, which takes more than an hour at the top.
 - The node bench's runs take about 90 s in all (run V8), over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
