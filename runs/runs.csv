@@ -140,3 +140,6 @@ E20,2026-12-27,che_node,e55a31c,repair trial,-730.2,,,,,,,"session outside the f
 N45,2026-12-27,che_node,3061ff6,global route,32.8,0,-102.4,0,,,,"T15 views; 43,391 cells placed; 2,561 s, 20 extra iterations, overflow 0"
 N45,2026-12-27,che_node,3061ff6,detailed route,,,,,,,,"THREADS=14: converged to 2 markers in 1 h 30 min, then signal 11 in drt::io::Writer::updateDbAccessPoints (dbITerm::setAccessPoint); no database written; on 12 threads the same markers in each iteration, stopped; the stored pin access points (12,155) are now cleared ahead of the route, which runs again on 14 threads"
 N45,2026-12-27,che_node,3061ff6,detailed route,,,,,2,,,"access points cleared first (f28c824), THREADS=14: same markers per iteration, 2 left, 3,459 s, no crash; 2 M2 shorts at (630.5, 152.1) um against the held clock net clk_gate_pad_39419982 over their pins"
+N45,2026-12-27,che_node,3061ff6,repair route,-461.4,-4322.6,-21.5,,0,,,"repair stage of e6fdea7, one round, THREADS=14: routed extraction before repair -114.3 ps (154 endpoints), hold -64.9 ps at FF; 306 slew buffers, 968 hold buffers, 6 far-leaf buffers; full route 1 h 52 min, 0 markers; misses: a split net behind a slew buffer kept 558.6 um of incremental guides for pins 147.8 um apart, and resized drivers of nets that the route stage had taken round the row channel"
+N45,2026-12-27,che_node,3061ff6,final,-461.4,-4283.2,,,,,,"Vt recovery (SLVT 0.7%, RVT 61.6% of 50,494 cells), final stage, views and SDC of the first repair round, for sign-off run SN8"
+E21,2026-12-27,che_node,3061ff6,repair trial,,,,,,,,"scratch checkout: estimate_parasitics -global_routing after global_route -start_incremental on N45's route, so that changed nets follow the router's paths: signal 11 in grt::GlobalRouter::mergeSegments; not taken"

@@ -221,10 +221,17 @@ puts [format "$eco: %d cells new, %d resized or moved; %d nets to route again" \
 # moved by 1 um, still took 1.3 to 2.1 times their old guide (experiment E20). In
 # N38 those detours took the repaired node from -90.1 ps to -478.5 ps. So a
 # changed net takes the old guides of the nets that its pins were on before, where
-# those reach every pin it has now: always if its pins are the same, since the
-# repair only resized or moved a cell on it, and otherwise (a net split by a new
-# buffer) where its new guides are over 1.25 times as long as those old guides.
-# Nets whose pins lie outside the old guides keep the new ones.
+# those reach every pin it has now: if its pins are the same, since the repair
+# only resized or moved a cell on it, unless a moved pin needs a bridge and the
+# new guides are shorter than the old ones with it, and otherwise (a net split by a new
+# buffer) where its new guides are over 1.25 times as long as those old guides
+# with the bridges that join its new pins to them. The slew repair puts its
+# buffers on the straight line between a net's pins, away from the old wire where
+# that ran round: in run N45's first repair round a BUFx16f lay 43 um from the old
+# guides of the net it split, beyond the bridges' reach of 20 um then, so the
+# part behind it kept guides of 558.6 um from the incremental router for pins
+# 147.8 um apart (net23493, 844 ps of wire and cell delay at SS, setup -461.4 ps).
+# Nets with a pin beyond the bridges' reach keep the new guides.
 set old_net_of_pin {}
 dict for {name pins} $pins_before {
   foreach pin $pins {
@@ -286,9 +293,11 @@ proc pins_outside {net guides reach} {
   }
   return $outside
 }
-# Guides that join a pin at {x y} to the nearest of the guides, or nothing if that
-# lies further than the reach: the rectangle from the pin to the nearest point,
-# widened by a routing cell, on every layer from M1 to that guide's layer
+# Guides that join a pin at {x y} to the nearest of the guides, as {distance
+# guides}, or nothing if that lies further than the reach: the rectangle from the
+# pin to the nearest point, widened by a routing cell, on every layer from M1 to
+# that guide's layer, or to the node's top layer for a bridge over 20 um, which
+# may cross a tile whose obstructions cover the layers up to M5
 proc bridge {point guides gcell reach} {
   lassign $point x y
   set best ""
@@ -307,13 +316,17 @@ proc bridge {point guides gcell reach} {
   lassign $best distance nx ny top
   set tech [ord::get_db_tech]
   set bridges {}
-  for {set level 1} {$level <= [$top getRoutingLevel]} {incr level} {
+  set top_level [$top getRoutingLevel]
+  if {$distance > 20 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    set top_level [[$tech findLayer $::env(NODE_TOP_LAYER)] getRoutingLevel]
+  }
+  for {set level 1} {$level <= $top_level} {incr level} {
     set layer [$tech findRoutingLayer $level]
     set box [odb::new_Rect [expr {min($x, $nx) - $gcell}] [expr {min($y, $ny) - $gcell}] \
       [expr {max($x, $nx) + $gcell}] [expr {max($y, $ny) + $gcell}]]
     lappend bridges [list $layer $layer $box 0]
   }
-  return $bridges
+  return [list $distance $bridges]
 }
 proc list_length {guides} {
   set length 0
@@ -323,8 +336,9 @@ proc list_length {guides} {
   }
   return $length
 }
-# A bridge reaches at most 20 um
-set bridge_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+# A bridge reaches at most 100 um; the length comparison below decides whether
+# a long bridge serves
+set bridge_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 set bridged 0
 set same_old 0
 set split_old 0
@@ -341,28 +355,35 @@ dict for {name olds} $sources {
   foreach old $olds {
     lappend guides {*}[dict get $old_guides $old]
   }
+  if {![llength $guides]} {
+    incr kept_new
+    continue
+  }
   set new_length [guide_length $net]
   set old_length [list_length $guides]
   set same [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]}]
-  if {![llength $guides] || (!$same && $new_length <= 1.25 * $old_length)} {
-    incr kept_new
-    continue
-  }
   # A pin that the repair moved or added off the old guides gets a bridge to them
   set joined 1
+  set bridge_length 0
+  set bridges {}
   foreach point [pins_outside $net $guides $gcell] {
-    set bridges [bridge $point $guides $gcell $bridge_reach]
-    if {![llength $bridges]} {
+    set bridge [bridge $point $guides $gcell $bridge_reach]
+    if {![llength $bridge]} {
       set joined 0
       break
     }
-    lappend guides {*}$bridges
-    incr bridged
+    lassign $bridge distance boxes
+    incr bridge_length $distance
+    lappend bridges {*}$boxes
   }
-  if {!$joined} {
+  set bridged_length [expr {$old_length + $bridge_length}]
+  if {!$joined || ($same ? ($bridge_length > 0 && $new_length < $bridged_length)
+                         : $new_length <= 1.25 * $bridged_length)} {
     incr kept_new
     continue
   }
+  lappend guides {*}$bridges
+  incr bridged [expr {[llength $bridges] > 0}]
   $net clearGuides
   foreach guide $guides {
     lassign $guide layer via_layer box congested
@@ -372,7 +393,7 @@ dict for {name olds} $sources {
   incr length_new $new_length
   incr length_old $old_length
 }
-puts [format "$eco: old guides for %d changed nets with their old pins and %d split ones (%.0f um, %.0f um as rerouted), with %d pins bridged to them; %d keep the new ones" \
+puts [format "$eco: old guides for %d changed nets with their old pins and %d split ones (%.0f um, %.0f um as rerouted), with bridges on %d of them; %d keep the new ones" \
   $same_old $split_old [expr {$length_old / 1000.0}] [expr {$length_new / 1000.0}] $bridged $kept_new]
 
 # Changed nets whose guides now more than double the route stage's
