@@ -256,7 +256,17 @@ proc restitch_node_chains {rise_ff rise_ss reach} {
     set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     lassign [clock_order $start $flops $rise_ff $rise_ss $reach] ordered forced leaves
     set ordered [concat [list $head] $ordered [list $last]]
+    set head_in [[$head findITerm scan_in] getNet]
     scan_link "scan_in\[$chain\]" $ordered $file
+    # The tile goes back on the net it had, the output of the port buffer that
+    # placement put on scan_in[k]: linked to the port's own net, it left that
+    # buffer driving nothing and 9 ports with no buffer in sign-off run SN8 on N45
+    set port_in [port_net "scan_in\[$chain\]"]
+    if {$head_in ne "NULL" && $head_in ne $port_in} {
+      set si [$head findITerm scan_in]
+      $si disconnect
+      $si connect $head_in
+    }
     set after [chain_hops [lrange $ordered 1 end] $rise_ff]
 
     # Drop what fed the old scan inputs and now drives nothing
