@@ -143,3 +143,4 @@ N45,2026-12-27,che_node,3061ff6,detailed route,,,,,2,,,"access points cleared fi
 N45,2026-12-27,che_node,3061ff6,repair route,-461.4,-4322.6,-21.5,,0,,,"repair stage of e6fdea7, one round, THREADS=14: routed extraction before repair -114.3 ps (154 endpoints), hold -64.9 ps at FF; 306 slew buffers, 968 hold buffers, 6 far-leaf buffers; full route 1 h 52 min, 0 markers; misses: a split net behind a slew buffer kept 558.6 um of incremental guides for pins 147.8 um apart, and resized drivers of nets that the route stage had taken round the row channel"
 N45,2026-12-27,che_node,3061ff6,final,-461.4,-4283.2,,,,,,"Vt recovery (SLVT 0.7%, RVT 61.6% of 50,494 cells), final stage, views and SDC of the first repair round, for sign-off run SN8"
 E21,2026-12-27,che_node,3061ff6,repair trial,,,,,,,,"scratch checkout: estimate_parasitics -global_routing after global_route -start_incremental on N45's route, so that changed nets follow the router's paths: signal 11 in grt::GlobalRouter::mergeSegments; not taken"
+N45,2026-12-27,che_node,3061ff6,repair route,-71.5,-1423.7,-22.1,,0,,,"repair stage of ac72eb7 (split nets bridged to their old guides), one round, in a second checkout with its own build folder, THREADS=10: same repair; full route 1 h 36 min, 0 markers; 84 setup endpoints (chain merge buffer -67.2 ps, delta tree -71.5 ps) behind clock skew inside the hub's units and nets that the route stage took round the row channel; 14 hold endpoints, 388 slew pins"

@@ -2,15 +2,15 @@
 
 Bilimbi-CHE is the channel-estimation and Gram-tracking node of a 64-antenna massive-MIMO receiver, built in the ASAP7 kit for 1228.8 MHz at the slow corner. One node serves 16 antennas. Sixteen identical hardened tiles (`che_tile`) each clean one antenna's least-squares pilot estimates in the delay domain, reduce them to eight subcarrier-group estimates per user and produce that antenna's rank-one update and downdate of the 8x8 Gram matrices. The top (`che_node`) sums the tile deltas, merges them in entry order with the upstream node's chain stream, forwards the result downstream and applies it to the node's partial Gram, which six SRAMs hold.
 
-![Routed node](runs/pictures/che_node_n43_final.png)
+![Routed node](runs/pictures/che_node_n45_final.png)
 
-The picture shows the final node of run N43 (the RTL before commit e55a31c), which sign-off run SN6 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
+The picture shows the final node of run N45 (commit 3061ff6, one repair round), which sign-off run SN8 reads: the sixteen tiles (grey) in the L-shaped outline, the six SRAMs in the hub under the notch, and the top's flip-flops (blue), logic (orange) and buffers (green) in the row channel and the hub. It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py` from the final database.
 
 ## Status
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c, and the node's layout figures in the table below come from those runs. On that RTL, sign-off run SN6 on N43 passed 23 checks, among them IR drop, the die area, hold at every mode and corner, power, the grid and the RTL proof, and left open setup (-53.4 ps on 25 endpoints of the delta tree), routing and DRC markers beside the clock nets held through detailed routing, one short, port skew on one register, clock slew and slew (`signoff/pending`, `runs/node_routing.rst`). Run N44 laid out e55a31c's top, and sign-off run SN7 on it (stopped inside its DRC check) passed 19 checks, port skew among them, and left setup (-173.5 ps at SS), slew, clock slew on the estimate store's write registers, 95 corner-spacing markers beside held clock nets and one short open (`signoff/pending`). The repair stage now buffers clock leaves far from their registers and routes the clock nets with the signals in its full detailed route; on N44's route (run E19) that left no marker against a clock net and took setup to -90.9 ps, the rest on long nets that the router took round the row channel. Run N45 lays out the top of commit 3061ff6 on T15's views (`runs/node_routing.rst`). RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage and gate-level simulation, and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports, routing and DRC (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), so the next node layout starts again from the clock tree. Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -29,15 +29,15 @@ The node is not signed off. Its top RTL changed at commit e55a31c, which mends t
 | tile leakage at TT, after Vt recovery | recorded | 0.0142 mW at sign-off (13.34 mW on the workload); 0.012 mW in the flow's power report, measured as before recovery | runs ST11 and ST12, T14 |
 | tile utilization | 58% | 57.7% with taps | runs T14 and T15, `make figures-utilization` on T14 |
 | outline | L, about 2.2:1, bounding box at most 358,300 um² | tile 66.096 x 191.97 um, node 895.104 x 399.600 um (2.24:1), bounding box 357,684 um², the L 293,478.4 um² | runs T10, N24, `scripts/check_floorplan.py` |
-| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -9.0 ps (the `pilot_ready` output), hold +4.9 ps, 203 hold cells, with the clock gates of a crowded stage in groups and 62 gates as ICGx4 (N32: -20.1 ps, +6.9 ps, 779 cells) | run N33, 44f77ee (RTL before e55a31c) |
-| node global routing | no overflow | none, 1,307,827 um of wire, setup +18.9 ps and hold -61.6 ps on routed estimates; 4,586 in N32 with the router's halving of M6 over the tiles | run N38, 6a19265 (RTL before e55a31c) |
-| node setup and hold, extracted, 5% OCV | met | setup -53.4 ps at SS in the functional mode (25 of 27,070 endpoints, the delta tree's long nets), hold met at every mode and corner (+5.7 ps at worst), after the repair stage's two rounds and Vt recovery; SN5 on N42 (first round only): -103.5 ps on 125; SN4 on N21: setup -246.0 ps, hold -111.9 ps | run SN6 on N43, 3858efe (stage; RTL before e55a31c) |
-| node slew and capacitance | Liberty and SDC limits | 479 pins over the slew limit at SS (worst 0.725 ns behind the scan enable repeaters, and buffers of the first repair round's slew repair) and 4 over the capacitance limit (113.1 fF against 92.16); SN4: 357 slew pins | run SN6 on N43 |
-| node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.18%, VSS 1.55% (passes); with the tile's share 1.85% at most (`make figures-ir` on SN5); SN4 on N21: VDD 3.24% above an SRAM | runs SN5 on N42, SN6 on N43 |
-| node port skew and clock slew | 40.7 ps; 60 ps at TT | 45.8 ps at SS on 1 of 553 port registers (u_sequencer.input_data[24], on a gated leaf 177 um long); 20 of 12,465 clock pins over at TT, worst 83.4 ps at the same register; SN4: 103.7 ps on 450 registers | run SN6 on N43 |
+| node after clock tree, SS and FF, estimated wires | setup and hold met | setup -8.9 ps, hold -3.8 ps, 343 hold cells (N44: 1,557); N33 on the RTL before e55a31c: -9.0 ps, +4.9 ps, 203 cells | run N45, 3061ff6 |
+| node global routing | no overflow | none, 1,310,533 um of wire, setup +32.8 ps and hold -102.4 ps on routed estimates before any repair | run N45, 3061ff6 |
+| node setup and hold, extracted, 5% OCV | met | setup -461.4 ps at SS in the functional mode (70 of 27,084 endpoints), -245.6 ps at TT, -80.5 ps at FF; hold -15.2 ps at SS and -16.1 ps at FF (21 endpoints), after one repair round and Vt recovery; the repair stage of ac72eb7 on the same route read -71.5 ps at SS in the flow (not signed off); SN6 on N43 (RTL before e55a31c, two rounds): -53.4 ps, hold met | run SN8 on N45, 3061ff6 (repair stage of e6fdea7) |
+| node slew and capacitance | Liberty and SDC limits | 379 pins over the slew limit at SS (worst 1.324 ns, at inputs behind the detoured split nets), none over the capacitance limit; SN6 on N43: 479 and 4 | run SN8 on N45 |
+| node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.24%, VSS 1.55% (passes); with the tile's share 1.85% at most (`make figures-ir` on SN5) | run SN8 on N45, SN5 on N42 |
+| node port skew and clock slew | 40.7 ps; 60 ps at TT | port skew 42.4 ps at SS on 29 of 553 port registers (chain_out_delta[37] at 676.3 ps against a mean of 718.7 ps); clock slew passes with the far-leaf buffers (SN7 on N44: 89.4 ps at TT) | run SN8 on N45 |
 | node DRC, LVS, tile view | clean | the deck finds 36 M2.S.6 and 64 M3.S.6 corner-to-corner markers on 720 of 3,600 windows, between signal wires and the clock nets held through detailed routing; LVS finds one short, a held clock wire across a buffer's output pin (place19179, net19162); the tile's LEF matches its layout | run SN6 on N43 (SN5 on N42 alike) |
 | node leakage at TT | recorded | 0.831 mW at sign-off after Vt recovery (294.4 mW on the workload, tiles counted by their own run); in the flow, 0.863 mW before recovery and 0.826 mW after (0.773 mW of it in the tiles and SRAMs); SN4 on N21 before recovery: 0.900 mW | runs SN6 on N43, SN5 on N42 |
-| node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.5%, LVT 36.5%, RVT 63.0% of the top's 50,037 cells after Vt recovery on N43 (N42: 0.5%, 62.9%; before recovery SLVT 7.6%, RVT 47.1%) | runs N43, N42, `make figures-vt-node` on N42 |
+| node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.7%, LVT 37.8%, RVT 61.6% of the top's 50,494 cells after Vt recovery on N45 (before recovery SLVT 8.0%, RVT 47.6%); N43: 0.5%, 63.0% | the Vt stage's report on N45 (`make node-vt`), `make figures-vt-node` on N42 |
 | channels between tiles | at most 12 um | 11.66 um in the rows, row channel 11.34 um (17.82 um up to run N23) | run N24, `scripts/check_floorplan.py`, `scripts/channels.tcl` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass, among them a release 66 cycles apart with the downstream node first (the bound) and 4,096 with the upstream node first; the 3 bad cases show one credit lost at 67 cycles, the stall at 128 and CHAIN_CREDIT_ERROR | `make two-node-reset`, run V2 |
 | coverage, node and tile | 90% of lines and branches | node 100% and 100%, tile 100% and 100% | signoff coverage, 3061ff6 (node, run V8) and f97349c (tile) |
@@ -90,7 +90,7 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off, and its layout must be run again on the top's new RTL (commits e55a31c and 3061ff6) and the shift mode that times the scan enable. Run N45 does so on T15's views: 37,919 cells synthesized, 43,391 placed; global routing ends without overflow after its 20 extra iterations (2,561 s), with setup +32.8 ps and hold -102.4 ps on routed estimates before any repair. Its detailed route converged to 2 markers in 1 h 30 min on 14 threads and then crashed while writing its pin access points back to the database (signal 11 in `dbITerm::setAccessPoint`), so the route and repair stages now clear the access points that earlier stages stored (`flow/node/access_points.tcl`); run again so, the route ended without a crash in 58 minutes with 2 markers, M2 shorts where a held clock wire covers two pins, which the repair stage's full route is there to mend. Its repair stage, Vt recovery and sign-off have not run. Run N44 (e55a31c) left three faults that the repair stage now meets: a held clock wire of the clock stage covered a buffer's output pin (a short), the router judged no corner spacing against held clock wiring (95 markers in SN7), and the tree builder put the estimate store's write-gate leaf buffers up to 129.7 um from their registers (clock slew 89.4 ps at TT). The full detailed route of the repair stage now takes the clock nets with the signals, from the clock stage's guides, and leaves whose registers lie over 50 um from their buffer get a BUFx8 beside them (`flow/node/far_leaves.tcl`). On N44's route (run E19, without the far-leaf buffers) that left no marker against a clock net, and the extraction read setup -90.9 ps at SS (75 endpoints) and 244 slew pins, on nets between the hub and the lanes that came out of the full route 2.2 to 3.0 times as long as a straight route, which the placement estimates under the extraction cannot foresee; 4 shorts and 1 spacing marker stayed in the row channel. The stage's second round (`NODE_ECO_ROUNDS=2`) now repairs slew and setup with buffers on the first round's extraction, where those nets stand as routed; it has not run. A blanket factor on the estimates made things worse (run E20). Next: N45's repair stage, a second round if its extraction misses, then Vt recovery, the final stage and a full sign-off with DRC, which takes more than an hour at the top.
+- The node is not signed off. Run N45 lays out the top of commit 3061ff6 on T15's views: 37,919 cells synthesized, 43,391 placed, 343 hold cells at the clock tree, global routing without overflow (setup +32.8 ps, hold -102.4 ps on routed estimates), a detailed route of 2 markers once the stored pin access points are cleared first (`flow/node/access_points.tcl`; with them the router crashed writing its own back), then one round of the repair stage: 306 slew buffers, 968 hold buffers, 6 far-leaf clock buffers (`flow/node/far_leaves.tcl`) and a full detailed route of every signal and clock net from guides (1 h 52 min, 0 markers). Sign-off run SN8 on it (`runs/node_routing.rst`, `signoff/pending`) shows the clock-net faults of N42 to N44 gone: no short, clock slew met, 1 corner-spacing marker between two signal nets against 95 beside held clock nets in SN7. Setup misses by 461.4 ps at SS: the slew repair put a buffer on the straight line between the pins of a net that the route stage had taken 43 um away, beyond the 20 um bridge to the old guides, and the part behind it kept 558.6 um of the incremental router's guides for pins 147.8 um apart. The repair stage now bridges such nets from up to 100 um and takes the old guides with the bridges unless the new ones are at most 1.25 times as long (commit ac72eb7); its first round so on N45's route (1 h 36 min, 0 markers) read setup -71.5 ps at SS on 84 endpoints and hold -22.1 ps at FF on its extraction, not signed off. What is left lies in the hub: clock arrivals inside one unit spread by up to 90 ps (delta tree 712.5 to 801.2 ps at SS, against a common stem of 125 ps, so the 5% derates add up to 65 ps more between branches), and nets of the row channel that the route stage took round (net19088: 324 um of guide for pins 103 um apart) and that the repair judges on placement estimates once it resizes their drivers. Estimating them from the global router's paths in the repair session (experiment E21) crashed OpenROAD. Hold misses by 16.1 ps at FF on the estimate store's write registers, port skew by 1.7 ps on 29 port registers, and 9 scan_in ports reach their tile without a buffer, which the clock-tree stage's restitch caused and now avoids (commit bb1f10f). Next: lay the node out again from the clock tree with the hub's leaf arrivals brought together, read the row channel's detours at global routing, then one or two repair rounds and a full sign-off with DRC, which takes more than an hour at the top.
 - The node bench's runs take about 90 s in all (run V8), over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
