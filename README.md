@@ -10,7 +10,7 @@ The picture shows the final node of run N45 (commit 3061ff6, one repair round), 
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage and gate-level simulation, and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports, routing and DRC (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), so the next node layout starts again from the clock tree. Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it (23 checks passed) passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage and gate-level simulation, and DRC (nothing on 720 of 3,600 windows), and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports and one corner-spacing marker between two signal nets (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), so the next node layout starts again from the clock tree. Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -35,8 +35,8 @@ The node is not signed off. Its top RTL changed at commit e55a31c, which mends t
 | node slew and capacitance | Liberty and SDC limits | 379 pins over the slew limit at SS (worst 1.324 ns, at inputs behind the detoured split nets), none over the capacitance limit; SN6 on N43: 479 and 4 | run SN8 on N45 |
 | node static IR drop | 2.1% (the node's share of 2.5%) | VDD 1.24%, VSS 1.55% (passes); with the tile's share 1.85% at most (`make figures-ir` on SN5) | run SN8 on N45, SN5 on N42 |
 | node port skew and clock slew | 40.7 ps; 60 ps at TT | port skew 42.4 ps at SS on 29 of 553 port registers (chain_out_delta[37] at 676.3 ps against a mean of 718.7 ps); clock slew passes with the far-leaf buffers (SN7 on N44: 89.4 ps at TT) | run SN8 on N45 |
-| node DRC, LVS, tile view | clean | the deck finds 36 M2.S.6 and 64 M3.S.6 corner-to-corner markers on 720 of 3,600 windows, between signal wires and the clock nets held through detailed routing; LVS finds one short, a held clock wire across a buffer's output pin (place19179, net19162); the tile's LEF matches its layout | run SN6 on N43 (SN5 on N42 alike) |
-| node leakage at TT | recorded | 0.831 mW at sign-off after Vt recovery (294.4 mW on the workload, tiles counted by their own run); in the flow, 0.863 mW before recovery and 0.826 mW after (0.773 mW of it in the tiles and SRAMs); SN4 on N21 before recovery: 0.900 mW | runs SN6 on N43, SN5 on N42 |
+| node DRC, LVS, tile view | clean | clean: the deck finds nothing on 720 of the die's 3,600 windows, LVS finds no short, and the tile's LEF matches its layout; the routing check finds 1 M4 corner-spacing marker between two signal nets (SN7 on N44: 95 beside held clock nets, and one short) | run SN8 on N45 |
+| node leakage at TT | recorded | in the flow on N45, 0.866 mW before Vt recovery and 0.827 mW after (the Vt stage's report); 0.831 mW at sign-off after recovery on N43 (294.4 mW on the workload, tiles counted by their own run; SN8 on N45: 294.45 mW on the workload) | N45's Vt stage, runs SN6 on N43 and SN8 on N45 |
 | node Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 0.7%, LVT 37.8%, RVT 61.6% of the top's 50,494 cells after Vt recovery on N45 (before recovery SLVT 8.0%, RVT 47.6%); N43: 0.5%, 63.0% | the Vt stage's report on N45 (`make node-vt`), `make figures-vt-node` on N42 |
 | channels between tiles | at most 12 um | 11.66 um in the rows, row channel 11.34 um (17.82 um up to run N23) | run N24, `scripts/check_floorplan.py`, `scripts/channels.tcl` |
 | two chained nodes, shared core reset in mid-traffic | credits and chain flags right | 7 cases pass, among them a release 66 cycles apart with the downstream node first (the bound) and 4,096 with the upstream node first; the 3 bad cases show one credit lost at 67 cycles, the stall at 128 and CHAIN_CREDIT_ERROR | `make two-node-reset`, run V2 |
