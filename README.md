@@ -10,7 +10,7 @@ The picture shows the final node of run N45 (commit 3061ff6, one repair round), 
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it (23 checks passed) passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage and gate-level simulation, and DRC (nothing on 720 of 3,600 windows), and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports and one corner-spacing marker between two signal nets (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), so the next node layout starts again from the clock tree. Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it (23 checks passed) passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage, gate-level simulation and DRC (nothing on 720 of 3,600 windows), and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports and one corner-spacing marker between two signal nets (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), so the next node layout starts again from the clock tree. Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
