@@ -93,7 +93,7 @@ NODE_ENV := DESIGN=$(NODE) BUILD_DIR=$(NODE_BUILD) FLOW_HOME=$(FLOW_HOME) PLATFO
 # Run one openroad stage script with its log
 node_openroad = $(NODE_ENV) $(1) $(OPENROAD) -no_init -no_splash -exit $(NODE_FLOW)/$(2).tcl 2>&1 | tee $(NODE_LOGS)/$(3).log
 
-.PHONY: node-synth node-floorplan node-place node-cts node-clocks node-grt node-route node-eco node-eco-1 node-vt node-vt-bad node-antennas node-final node-gds node-views node-sdc node-bumps node-bumps-check node-check node-check-bad node-drop-map node-clean
+.PHONY: node-synth node-floorplan node-place node-cts node-clocks node-grt node-route node-eco node-eco-1 node-vt node-fix node-vt-bad node-antennas node-final node-gds node-views node-sdc node-bumps node-bumps-check node-check node-check-bad node-drop-map node-clean
 
 node-synth: $(NODE_BUILD)/1_synth.v
 node-floorplan: $(NODE_BUILD)/2_floorplan.odb
@@ -105,6 +105,7 @@ node-route: $(NODE_BUILD)/5_2_route.odb
 node-eco: $(NODE_BUILD)/5_3_eco.odb
 node-eco-1: $(NODE_BUILD)/5_3_eco_1.odb
 node-vt: $(NODE_BUILD)/5_4_vt.odb
+node-fix: $(NODE_BUILD)/5_5_fix.odb
 node-antennas: $(NODE_BUILD)/reports/5_3_antennas.rpt
 node-final: $(NODE_BUILD)/6_final.odb
 node-gds: $(NODE_BUILD)/6_final.gds
@@ -160,10 +161,16 @@ $(NODE_STAMPS)/vt: $(NODE_BUILD)/5_3_eco.odb $(NODE_FLOW)/vt_recovery.tcl $(NODE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_VT_SETUP_MARGIN) $(NODE_VT_HOLD_MARGIN) $(NODE_VT_SLEW_MARGIN) $(NODE_VT_SLEW_CEILING) $(NODE_VT_SLIP) $(NODE_VT_PARASITICS)" \
 		flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(NODE_STAMPS)/antennas: $(NODE_BUILD)/5_4_vt.odb $(NODE_FLOW)/antennas.tcl $(NODE_COMMON) FORCE
+$(NODE_STAMPS)/fix: $(NODE_BUILD)/5_4_vt.odb $(NODE_BUILD)/5_4_vt_after_func.spef $(NODE_FLOW)/fix.tcl $(NODE_FLOW)/guides.tcl $(NODE_FLOW)/eco_timing.tcl \
+		$(NODE_FLOW)/corners.tcl $(NODE_FLOW)/capacity.tcl $(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/access_points.tcl \
+		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
+		$(NODE_COMMON) $(NODE_SDC) FORCE
+	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(NODE_STAMPS)/antennas: $(NODE_BUILD)/5_5_fix.odb $(NODE_FLOW)/antennas.tcl $(NODE_COMMON) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(NODE_STAMPS)/final: $(NODE_BUILD)/5_4_vt.odb $(NODE_FLOW)/final.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
+$(NODE_STAMPS)/final: $(NODE_BUILD)/5_5_fix.odb $(NODE_FLOW)/final.tcl flow/common/route.tcl flow/common/names.tcl flow/common/extraction.tcl $(NODE_COMMON) $(NODE_SDC) FORCE
 	@STAMP_SETTINGS="$(NODE_TOP_LAYER)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/views: $(NODE_BUILD)/6_final.odb $(NODE_BUILD)/6_final.spef $(NODE_FLOW)/views.tcl flow/common/views.tcl \
@@ -248,6 +255,14 @@ $(NODE_BUILD)/5_4_vt.odb: $(NODE_STAMPS)/vt | $(NODE_LOGS)
 	$(call node_vt_check,5_4_vt_recovered.odb,after,func)
 	$(call node_vt_check,5_4_vt_recovered.odb,after,shift,NODE_SDC=constraints/che_node_shift.sdc)
 	cp $(NODE_BUILD)/5_4_vt_recovered.odb $@
+
+$(NODE_BUILD)/5_4_vt_after_func.spef: $(NODE_BUILD)/5_4_vt.odb
+
+# Last repairs on the Vt stage's extraction, routing only the nets they change,
+# and the stage's timing on its own extraction in a session that writes no database
+$(NODE_BUILD)/5_5_fix.odb: $(NODE_STAMPS)/fix | $(NODE_LOGS)
+	$(call node_openroad,$(NODE_ECO_ENV) FIX_NAME=5_5_fix FIX_INPUT=5_4_vt.odb FIX_INPUT_SPEF=5_4_vt_after_func.spef,fix,5_5_fix)
+	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_5_fix_report ECO_DATABASE=5_5_fix.odb ECO_SPEF=5_5_fix.spef ECO_REPORT=1,eco_timing,5_5_fix_report)
 
 # The antenna check runs beside the final stage (make -j2 node-final node-antennas)
 $(NODE_BUILD)/reports/5_3_antennas.rpt: $(NODE_STAMPS)/antennas | $(NODE_LOGS)

@@ -6,7 +6,7 @@ source flow/common/extraction.tcl
 stage_start 6_final
 set build $::env(BUILD_DIR)
 
-read_db $build/5_4_vt.odb
+read_db $build/5_5_fix.odb
 rename_clashing_nets
 finish_layout
 

@@ -63,9 +63,11 @@ It runs the installed `signoff` command (lock, design, bench, coverage and mutan
 
 `make sram-reset` runs the node bench's reset run with the Gram SRAMs held to the rule that no SRAM is enabled during a core reset (specification, section Memories), which the bench otherwise checks on the estimate SRAMs alone, and `make signoff` runs it among the own checks. `make sram-reset-bad` shows it reporting the reads of a copy of the RTL whose Gram reader issues its read-ahead in every reset cycle, as the RTL did before the fix.
 
-Stages run one by one as `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-vt`, `tile-final`, `tile-gds`, `tile-views`, and the same names for `node-`. Every stage writes a checkpoint database under `build/` and reruns only when the content of its inputs changes. `make vectors` regenerates the test vectors from the reference model.
+Stages run one by one as `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-eco`, `tile-vt`, `tile-final`, `tile-gds`, `tile-views`, and the same names for `node-`, where `node-fix` runs between `node-vt` and `node-final`. Every stage writes a checkpoint database under `build/` and reruns only when the content of its inputs changes. `make vectors` regenerates the test vectors from the reference model.
 
-The Vt recovery stage (`make tile-vt`, `make node-vt`) runs at each level between the repair stage and the final stage, and the final stage and the antenna check read its database. It times the functional mode at SS, TT and FF on the routed extraction of the repaired database, and swaps standard cells to slower flavors (SLVT to LVT, then LVT to RVT) in batches from the cells with the most slack down. After each batch it puts back the swapped cells on every path that misses. Every figure must stay at its margin (10 ps of setup, hold and slew) or where it stood if that was lower. Because the node can reach the stage with misses, its stage holds every endpoint to the same rule, and allows 0.1 ps below each bound for the slew that a slower cell passes on through a side input. The tiles, the SRAMs, the clock network (at the node, the designed distribution and its local trees) and dont_touch cells keep their flavor, and so does a cell whose output slews over 200 ps at SS. At the node that counts the far ends of its wires too, and the cells that drive such a cell keep theirs as well. The recovery session writes only its list of swaps (`reports/5_4_vt_swaps.txt`), and a fresh session applies them to the repaired database without extraction, because an extraction drops the router's patches from the database (run ST10). Sessions of their own time both modes at all three corners before and after the swaps, and fail the stage on any figure that breaks its bound. `reports/5_4_vt.rpt` gives the figures and the mix before and after, and at the node also the leakage at TT of the standard cells and of the macros. `make node-vt-bad` shows the stage's closing check missing a setup figure that fell (`tests/cases/vt_bad`). With `NODE_VT_PARASITICS=placement` the node's sessions read placement estimates instead, so that the stage can be tried on a database that is not routed. The flow never sets it.
+The Vt recovery stage (`make tile-vt`, `make node-vt`) runs at each level between the repair stage and the final stage; the tile's final stage reads its database, and at the node the last-repair stage comes between them. It times the functional mode at SS, TT and FF on the routed extraction of the repaired database, and swaps standard cells to slower flavors (SLVT to LVT, then LVT to RVT) in batches from the cells with the most slack down. After each batch it puts back the swapped cells on every path that misses. Every figure must stay at its margin (10 ps of setup, hold and slew) or where it stood if that was lower. Because the node can reach the stage with misses, its stage holds every endpoint to the same rule, and allows 0.1 ps below each bound for the slew that a slower cell passes on through a side input. The tiles, the SRAMs, the clock network (at the node, the designed distribution and its local trees) and dont_touch cells keep their flavor, and so does a cell whose output slews over 200 ps at SS. At the node that counts the far ends of its wires too, and the cells that drive such a cell keep theirs as well. The recovery session writes only its list of swaps (`reports/5_4_vt_swaps.txt`), and a fresh session applies them to the repaired database without extraction, because an extraction drops the router's patches from the database (run ST10). Sessions of their own time both modes at all three corners before and after the swaps, and fail the stage on any figure that breaks its bound. `reports/5_4_vt.rpt` gives the figures and the mix before and after, and at the node also the leakage at TT of the standard cells and of the macros. `make node-vt-bad` shows the stage's closing check missing a setup figure that fell (`tests/cases/vt_bad`). With `NODE_VT_PARASITICS=placement` the node's sessions read placement estimates instead, so that the stage can be tried on a database that is not routed. The flow never sets it.
+
+The node's last-repair stage (`make node-fix`, `flow/node/fix.tcl`) repairs on the Vt stage's extraction what the repair stage's full route left, and routes again only the nets that it changes, around every other wire. Port registers (those that the functional data ports reach through logic) lying more than 5% of the period less 12 ps before the mean clock arrival of all registers at SS or FF get a BUFx2 ahead of their clock pins, since sign-off holds them within 5% of the period of that mean at every corner. A register or clock gate that captures a missed setup path gets pads ahead of its clock pin where the paths that it launches and the hold paths into it (and into the registers behind a gate) leave room at the 10 ps margins. Then slew is repaired, the slew that remains on routed nets is taken by a BUFx12f (in place of a weak buffer, beside another weak driver, or halfway to a strong driver's far loads), and setup (sizing, pin swaps and buffers) and hold of both modes are repaired at 10 ps margins. The new and changed cells are legalized with a site free on each side, the changed nets are routed again globally, take their old guides with bridges where those reach their pins (`flow/node/guides.tcl`, the rule of the repair stage), and are routed in detail, and a session of its own extracts the result and reports it (`reports/5_5_fix_report.rpt`). The final stage and the antenna check read its database.
 
 ## Tools
 
