@@ -165,7 +165,7 @@ $(NODE_STAMPS)/fix: $(NODE_BUILD)/5_4_vt.odb $(NODE_BUILD)/5_4_vt_after_func.spe
 		$(NODE_FLOW)/corners.tcl $(NODE_FLOW)/capacity.tcl $(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/access_points.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
 		$(NODE_COMMON) $(NODE_SDC) FORCE
-	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/antennas: $(NODE_BUILD)/5_5_fix.odb $(NODE_FLOW)/antennas.tcl $(NODE_COMMON) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)

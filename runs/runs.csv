@@ -144,3 +144,9 @@ N45,2026-12-27,che_node,3061ff6,repair route,-461.4,-4322.6,-21.5,,0,,,"repair s
 N45,2026-12-27,che_node,3061ff6,final,-461.4,-4283.2,,,,,,"Vt recovery (SLVT 0.7%, RVT 61.6% of 50,494 cells), final stage, views and SDC of the first repair round, for sign-off run SN8"
 E21,2026-12-27,che_node,3061ff6,repair trial,,,,,,,,"scratch checkout: estimate_parasitics -global_routing after global_route -start_incremental on N45's route, so that changed nets follow the router's paths: signal 11 in grt::GlobalRouter::mergeSegments; not taken"
 N45,2026-12-27,che_node,3061ff6,repair route,-71.5,-1423.7,-22.1,,0,,,"repair stage of ac72eb7 (split nets bridged to their old guides), one round, in a second checkout with its own build folder, THREADS=10: same repair; full route 1 h 36 min, 0 markers; 84 setup endpoints (chain merge buffer -67.2 ps, delta tree -71.5 ps) behind clock skew inside the hub's units and nets that the route stage took round the row channel; 14 hold endpoints, 388 slew pins"
+N46,2026-12-28,che_node,3061ff6,global route,32.8,0,-102.4,0,,,,"flow of 130763f (clock-tree restitch of bb1f10f, which reran every node stage from the floorplan since the scan script is a common input), T15 views, THREADS=10 in a second checkout on the main build folder: clock tree as N45 (setup -8.9 ps, hold -3.8 ps, 343 hold cells), 2,179 s, overflow 0"
+N46,2026-12-28,che_node,3061ff6,detailed route,,,,,3,,,"THREADS=10, 2 h 0 min: the 2 M2 shorts of N45 against the held clock net clk_gate_pad_39419982 at (630.5, 152.1) um and 1 M4 spacing marker at an SRAM pin of u_chain_merge.u_gram_store.g_ram[0]; its extraction before repair: setup -116.7 ps at SS (150 endpoints), hold -66.9 ps at FF (319), 870 slew pins"
+E22,2026-12-28,che_node,3061ff6,last repair,-140.6,-5895.9,2.0,,0,,,"last-repair stage without old guides or the routed-slew step, on N45's bridged repair round after Vt recovery, outside make, 5 threads: 73 port pads, 51 capture pads, 20 slew and 12 setup buffers, 99 resized, 245 hold buffers; 883 nets routed again around the other wires, 1 h 29 min, 0 markers; on estimates +5.2 ps, on its extraction -140.6 ps at SS (120 endpoints), 382 slew pins"
+E23,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"the stage with old guides and bridges, stopped after global routing: of 812 changed nets the incremental router more than doubled 8 to over 100 um (net17630 189.2 to 390.4 um); 195 same-pin and 114 split nets took old guides (104 bridged), and then none had doubled"
+E24,2026-12-28,che_node,3061ff6,last repair,,,,,,,,"the stage with old guides and the routed-slew step (120 buffers made BUFx12f, 103 drivers given one beside them, 85 nets one halfway; 29 slew pins left on estimates), setup +5.2 ps and hold -0.8 ps at FF on estimates; 512 new cells, 208 resized or moved; the incremental global routing of 1,338 nets had not ended after 75 min (maze routing, one thread), stopped"
+E25,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E24 with the incremental routing's congestion iterations bounded to 20, stopped after global routing: the same repairs; still in the maze routing after 25 min"

@@ -435,7 +435,11 @@ dict for {name flag} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file [congestion_report ${fix}_congestion]
+# The congestion iterations are bounded as at global routing: with the default of
+# 50, the incremental routing of the 1,338 nets of experiment E24, whose routed-slew
+# buffers met congestion, had not ended after 75 minutes of maze routing
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file [congestion_report ${fix}_congestion]
 report_longer_guides [dict keys $touched] $lengths_before "$fix, incremental routing"
 restore_old_guides $collected $pins_before $::env(NODE_TOP_LAYER) $fix
 report_longer_guides [dict keys $touched] $lengths_before "$fix, with old guides"
