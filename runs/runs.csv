@@ -149,4 +149,4 @@ N46,2026-12-28,che_node,3061ff6,detailed route,,,,,3,,,"THREADS=10, 2 h 0 min: t
 E22,2026-12-28,che_node,3061ff6,last repair,-140.6,-5895.9,2.0,,0,,,"last-repair stage without old guides or the routed-slew step, on N45's bridged repair round after Vt recovery, outside make, 5 threads: 73 port pads, 51 capture pads, 20 slew and 12 setup buffers, 99 resized, 245 hold buffers; 883 nets routed again around the other wires, 1 h 29 min, 0 markers; on estimates +5.2 ps, on its extraction -140.6 ps at SS (120 endpoints), 382 slew pins"
 E23,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"the stage with old guides and bridges, stopped after global routing: of 812 changed nets the incremental router more than doubled 8 to over 100 um (net17630 189.2 to 390.4 um); 195 same-pin and 114 split nets took old guides (104 bridged), and then none had doubled"
 E24,2026-12-28,che_node,3061ff6,last repair,,,,,,,,"the stage with old guides and the routed-slew step (120 buffers made BUFx12f, 103 drivers given one beside them, 85 nets one halfway; 29 slew pins left on estimates), setup +5.2 ps and hold -0.8 ps at FF on estimates; 512 new cells, 208 resized or moved; the incremental global routing of 1,338 nets had not ended after 75 min (maze routing, one thread), stopped"
-E25,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E24 with the incremental routing's congestion iterations bounded to 20, stopped after global routing: the same repairs; still in the maze routing after 25 min"
+E25,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E24 with the incremental routing's congestion iterations bounded to 20, stopped after global routing: the same repairs; still in the maze routing when stopped after 11 min"
