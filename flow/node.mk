@@ -48,6 +48,9 @@ NODE_ECO_SETUP_MARGIN := 10
 # Repair rounds on the routed node (1 or 2); the second sizes for setup on the first's
 # extraction. Run N44 took one (its full detailed route took 1 h 51 min on 14 threads).
 NODE_ECO_ROUNDS ?= 1
+# The last-repair stage's own slew step on routed nets (1) or none (0): with it, the
+# stage's incremental global routing did not end within 75 minutes (experiment E24)
+NODE_FIX_ROUTED_SLEW ?= 0
 # Chains are stitched again by clock leaf after the tree: a leaf may follow one
 # whose clock is earlier by at most these steps at FF and SS, and a leaf further
 # than the reach past the nearest is passed over
@@ -165,7 +168,7 @@ $(NODE_STAMPS)/fix: $(NODE_BUILD)/5_4_vt.odb $(NODE_BUILD)/5_4_vt_after_func.spe
 		$(NODE_FLOW)/corners.tcl $(NODE_FLOW)/capacity.tcl $(NODE_FLOW)/shift_hold.tcl $(NODE_FLOW)/access_points.tcl \
 		$(NODE_FLOW)/clock_lines.tcl flow/common/route.tcl flow/common/extraction.tcl flow/common/names.tcl \
 		$(NODE_COMMON) $(NODE_SDC) FORCE
-	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+	@STAMP_SETTINGS="$(NODE_TOP_LAYER) $(NODE_HOLD_MARGIN) $(NODE_ECO_SETUP_MARGIN) $(NODE_ROUTE_ADJUSTMENT) $(NODE_ROUTE_UPPER_ADJUSTMENT) $(NODE_CONGESTION_ITERATIONS) $(NODE_FIX_ROUTED_SLEW)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(NODE_STAMPS)/antennas: $(NODE_BUILD)/5_5_fix.odb $(NODE_FLOW)/antennas.tcl $(NODE_COMMON) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
@@ -261,7 +264,7 @@ $(NODE_BUILD)/5_4_vt_after_func.spef: $(NODE_BUILD)/5_4_vt.odb
 # Last repairs on the Vt stage's extraction, routing only the nets they change,
 # and the stage's timing on its own extraction in a session that writes no database
 $(NODE_BUILD)/5_5_fix.odb: $(NODE_STAMPS)/fix | $(NODE_LOGS)
-	$(call node_openroad,$(NODE_ECO_ENV) FIX_NAME=5_5_fix FIX_INPUT=5_4_vt.odb FIX_INPUT_SPEF=5_4_vt_after_func.spef,fix,5_5_fix)
+	$(call node_openroad,$(NODE_ECO_ENV) FIX_NAME=5_5_fix FIX_INPUT=5_4_vt.odb FIX_INPUT_SPEF=5_4_vt_after_func.spef FIX_ROUTED_SLEW=$(NODE_FIX_ROUTED_SLEW),fix,5_5_fix)
 	$(call node_openroad,NODE_TOP_LAYER=$(NODE_TOP_LAYER) ECO_STAGE=5_5_fix_report ECO_DATABASE=5_5_fix.odb ECO_SPEF=5_5_fix.spef ECO_REPORT=1,eco_timing,5_5_fix_report)
 
 # The antenna check runs beside the final stage (make -j2 node-final node-antennas)

@@ -150,3 +150,4 @@ E22,2026-12-28,che_node,3061ff6,last repair,-140.6,-5895.9,2.0,,0,,,"last-repair
 E23,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"the stage with old guides and bridges, stopped after global routing: of 812 changed nets the incremental router more than doubled 8 to over 100 um (net17630 189.2 to 390.4 um); 195 same-pin and 114 split nets took old guides (104 bridged), and then none had doubled"
 E24,2026-12-28,che_node,3061ff6,last repair,,,,,,,,"the stage with old guides and the routed-slew step (120 buffers made BUFx12f, 103 drivers given one beside them, 85 nets one halfway; 29 slew pins left on estimates), setup +5.2 ps and hold -0.8 ps at FF on estimates; 512 new cells, 208 resized or moved; the incremental global routing of 1,338 nets had not ended after 75 min (maze routing, one thread), stopped"
 E25,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E24 with the incremental routing's congestion iterations bounded to 20, stopped after global routing: the same repairs; still in the maze routing when stopped after 11 min"
+E26,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E25 without the halfway buffers (151 slew pins left on estimates, 1,248 nets to route again), stopped after global routing: still in it when stopped after 15 min; the routed-slew step is now off by default (NODE_FIX_ROUTED_SLEW=0)"

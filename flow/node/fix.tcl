@@ -9,8 +9,8 @@
 # - a register or clock gate that captures a missed setup path gets a later
 #   clock, from pads ahead of its clock pin, where the paths that it launches and
 #   the hold paths into it (and into the registers behind a gate) can spare it;
-# - slew, the slew left on routed nets, setup by sizing, swapping and buffering,
-#   then hold of both modes;
+# - slew, the slew left on routed nets (with FIX_ROUTED_SLEW = 1 alone), setup by
+#   sizing, swapping and buffering, then hold of both modes;
 # - the changed nets take their old guides where those reach their pins
 #   (guides.tcl), and are routed in detail around the other wires.
 set node_corners {ss ff}
@@ -359,10 +359,16 @@ proc repair_routed_slew {master_name} {
   }
   return $counts
 }
-set slew_buffers 0
-set slew_counts [repair_routed_slew BUFx12f_ASAP7_75t_L]
-puts "$fix: slew on routed nets: [dict get $slew_counts resized] weak buffers made BUFx12f, [dict get $slew_counts beside] drivers given one beside them, [dict get $slew_counts halfway] nets given one halfway to their far loads, [dict get $slew_counts skipped] left"
-report_corners $fix "routed slew repaired"
+# The step runs only with FIX_ROUTED_SLEW = 1: with it, the incremental global
+# routing below had not ended after 75 minutes (E24), nor after 15 minutes with
+# the halfway buffers left out (E26), where it took about three minutes without
+# the step (E23); the flow leaves it off until its nets are routed another way.
+if {$::env(FIX_ROUTED_SLEW)} {
+  set slew_buffers 0
+  set slew_counts [repair_routed_slew BUFx12f_ASAP7_75t_L]
+  puts "$fix: slew on routed nets: [dict get $slew_counts resized] weak buffers made BUFx12f, [dict get $slew_counts beside] drivers given one beside them, [dict get $slew_counts halfway] nets given one halfway to their far loads, [dict get $slew_counts skipped] left"
+  report_corners $fix "routed slew repaired"
+}
 repair_timing -setup -setup_margin $::env(NODE_SETUP_MARGIN) -sequence sizeup,swap,buffer -max_passes 4
 report_corners $fix "setup repaired"
 shift_hold_view
