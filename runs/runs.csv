@@ -151,3 +151,4 @@ E23,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"the stage with old gui
 E24,2026-12-28,che_node,3061ff6,last repair,,,,,,,,"the stage with old guides and the routed-slew step (120 buffers made BUFx12f, 103 drivers given one beside them, 85 nets one halfway; 29 slew pins left on estimates), setup +5.2 ps and hold -0.8 ps at FF on estimates; 512 new cells, 208 resized or moved; the incremental global routing of 1,338 nets had not ended after 75 min (maze routing, one thread), stopped"
 E25,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E24 with the incremental routing's congestion iterations bounded to 20, stopped after global routing: the same repairs; still in the maze routing when stopped after 11 min"
 E26,2026-12-28,che_node,3061ff6,last repair trial,,,,,,,,"as E25 without the halfway buffers (151 slew pins left on estimates, 1,248 nets to route again), stopped after global routing: still in it when stopped after 15 min; the routed-slew step is now off by default (NODE_FIX_ROUTED_SLEW=0)"
+N46,2026-12-28,che_node,3061ff6,repair route,-132.6,-6563.6,-8.1,,2,,,"repair stage of 130763f (as ac72eb7), one round, THREADS=10: on estimates setup +3.5 ps, hold -5.5 ps at FF, 261 slew pins; 1,437 new cells, 278 resized or moved, 3,358 nets routed again (717 on old guides); full route 1 h 57 min, 2 spacing markers against the notch's obstruction; extraction 155 setup and 37 hold endpoints, 366 slew pins"

@@ -10,7 +10,7 @@ The picture shows the final node of run N45 (commit 3061ff6, one repair round), 
 
 The tile is signed off. Run T15 rebuilds it from synthesis with the scan enable timed as data in the shift mode, and sign-off run ST12 on it ends SIGNOFF PASS with setup at +10.6 ps and hold at +11.6 ps over both modes and every corner, no slew miss, 0.29% of IR drop and its leakage at TT at 0.0142 mW after Vt recovery (`runs/tile_routing.rst`). The tile is routed to GDS, repaired on its own extraction (`make tile-eco`) and recovered to a Vt mix (`make tile-vt`), and its hand-off views time within 1.57 ps of the flow (run H4).
 
-The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it (23 checks passed) passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage, gate-level simulation and DRC (nothing on 720 of 3,600 windows), and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports and one corner-spacing marker between two signal nets (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), and run N46 lays the node out again with it on the same RTL and views: its clock tree and global routing repeat N45's figures, its detailed route leaves 3 markers, and its repair stage was still routing when this was written. A last-repair stage (`make node-fix`) now follows Vt recovery at the node; on N45's bridged round it met setup, hold and port skew on estimates, but its extraction read setup -140.6 ps after 883 changed nets took the incremental router's detours (experiment E22); it now gives them their old guides (E23); its own repair of the slew left on routed nets made its incremental global routing run past 75 minutes (E24) and is off, and the stage is not yet measured on a routed extraction in its present form (`runs/node_routing.rst`). Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
+The node is not signed off. Its top RTL changed at commit e55a31c, which mends three defects at the pilot input, the settings copy and an idle chain head (run V7, `runs/verification.rst`), and at commit 3061ff6, which keeps the first beat 0 after a core reset out while a configuration clear is due (run V8); its shift mode now times the scan enable (commit cb0075f). Run N45 lays out the top of 3061ff6 on T15's views to GDS through one round of the repair stage and Vt recovery, and sign-off run SN8 on it (23 checks passed) passes LVS (no short left), clock slew, capacitance, IR drop, power, the grid, the crossings, the RTL proof, the bench, coverage, gate-level simulation and DRC (nothing on 720 of 3,600 windows), and leaves open setup (-461.4 ps at SS on 70 endpoints), hold (-16.1 ps at FF on 21), slew (379 pins at SS), port skew (42.4 ps against 40.69 ps on 29 port registers), a missing buffer on 9 scan_in ports and one corner-spacing marker between two signal nets (`signoff/pending`, `runs/node_routing.rst`). Its worst paths came from a slew buffer whose split net kept a detoured guide of the incremental router; the repair stage now bridges such nets to their old guides (commit ac72eb7), and its round so on N45's route read setup -71.5 ps at SS, the rest behind clock skew inside the hub's units and the row channel's detoured nets; that round is not signed off. The clock-tree stage now keeps each tile's scan_in behind its port buffer (commit bb1f10f), and run N46 lays the node out again with it on the same RTL and views: its clock tree and global routing repeat N45's figures, its detailed route leaves 3 markers, and its repair round reads setup -132.6 ps at SS, hold -8.1 ps at FF and 366 slew pins on its extraction, with 2 markers (its Vt stage had not ended). A last-repair stage (`make node-fix`) now follows Vt recovery at the node; on N45's bridged round it met setup, hold and port skew on estimates, but its extraction read setup -140.6 ps after 883 changed nets took the incremental router's detours (experiment E22); it now gives them their old guides (E23); its own repair of the slew left on routed nets made its incremental global routing run past 75 minutes (E24) and is off, and the stage is not yet measured on a routed extraction in its present form (`runs/node_routing.rst`). Every node layout up to N43 and its sign-off (SN4 to SN6) is of the RTL before e55a31c; where the table below names those runs, its figures are of that RTL. RTL freeze is declared at commit 3b27c9d (specification, section Floorplan), and the changes after it follow from runs and reviews: commits 8933f7b, 137c5cd, 157c9fa and 960dd55 (runs SN4, N23, N26, N30 and V5), e55a31c (run V7) and 3061ff6 (run V8).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -92,7 +92,7 @@ The project needs these installed tools: Yosys with `read_slang`, SymbiYosys wit
 
 Every miss of the sign-off command and of the own checks stands in `signoff/pending` with its figure. The main ones:
 
-- The node is not signed off. Run N45 lays out the top of commit 3061ff6 on T15's views: 37,919 cells synthesized, 43,391 placed, 343 hold cells at the clock tree, global routing without overflow (setup +32.8 ps, hold -102.4 ps on routed estimates), a detailed route of 2 markers once the stored pin access points are cleared first (`flow/node/access_points.tcl`; with them the router crashed writing its own back), then one round of the repair stage: 306 slew buffers, 968 hold buffers, 6 far-leaf clock buffers (`flow/node/far_leaves.tcl`) and a full detailed route of every signal and clock net from guides (1 h 52 min, 0 markers). Sign-off run SN8 on it (`runs/node_routing.rst`, `signoff/pending`) shows the clock-net faults of N42 to N44 gone: no short, clock slew met, 1 corner-spacing marker between two signal nets against 95 beside held clock nets in SN7. Setup misses by 461.4 ps at SS: the slew repair put a buffer on the straight line between the pins of a net that the route stage had taken 43 um away, beyond the 20 um bridge to the old guides, and the part behind it kept 558.6 um of the incremental router's guides for pins 147.8 um apart. The repair stage now bridges such nets from up to 100 um and takes the old guides with the bridges unless the new ones are at most 1.25 times as long (commit ac72eb7); its first round so on N45's route (1 h 36 min, 0 markers) read setup -71.5 ps at SS on 84 endpoints and hold -22.1 ps at FF on its extraction, not signed off. What is left lies in the hub: clock arrivals inside one unit spread by up to 90 ps (delta tree 712.5 to 801.2 ps at SS, against a common stem of 125 ps, so the 5% derates add up to 65 ps more between branches), and nets of the row channel that the route stage took round (net19088: 324 um of guide for pins 103 um apart) and that the repair judges on placement estimates once it resizes their drivers. Estimating them from the global router's paths in the repair session (experiment E21) crashed OpenROAD. Hold misses by 16.1 ps at FF on the estimate store's write registers, port skew by 1.7 ps on 29 port registers, and 9 scan_in ports reach their tile without a buffer, which the clock-tree stage's restitch caused and now avoids (commit bb1f10f). Flat timing of N45's and T15's final netlists (`make figures-flat-timing`) also misses across a tile: 69.8 ps at SS from a lane's pilot port register into its tile, which the tile's Liberty view at sign-off does not show. Run N46 (flow of commit 130763f, with the scan_in restitch of bb1f10f) repeats N45 through global routing and leaves 3 markers after detailed routing (the 2 M2 shorts of N45 against a held clock net, and 1 M4 spacing marker at an SRAM pin), which the repair stage's full route replaces. The last-repair stage (`make node-fix`) comes between Vt recovery and the final stage: port registers early against the mean clock get a pad (73 on N45's bridged round), capture clocks a pad where hold allows (6), routed slew a BUFx12f, then setup and hold repair, and only the changed nets are routed again on their old guides (`flow/node/guides.tcl`). Without old guides it read setup -140.6 ps on N45's bridged round (E22, 0 markers, hold met, 382 slew pins); with them and the routed-slew step its incremental global routing of 1,338 nets had not ended after 75 minutes (E24), and with the congestion iterations bounded to 20 it was still routing when stopped after 11 minutes (E25), and after 15 minutes without the halfway buffers (E26), against about three minutes without the step (E23); so the step is off (`NODE_FIX_ROUTED_SLEW=0`), and the slew misses stay until its nets are routed another way, for instance on their old guides without the incremental router, which it takes anyway for most of them. `flow/node/guides.tcl` repeats the repair stage's inline rule for old guides; the repair stage is to source it once its own stamp changes for another reason, since that change alone would make N46's repair stage run again. In the hub, a slot gate's registers are clocked about 100 ps before the column units' relay registers that feed them (655.0 against 761.8 ps at SS in E22), which the clock-tree stage balanced on placement estimates only, and the relay registers sit about 350 um from the hub. Next: N46's repair and Vt stages, the last-repair stage on it, and a full sign-off with DRC, which takes more than an hour at the top; then the gated registers' clock balance on the routed clock and the relay registers' placement.
+- The node is not signed off. Run N45 lays out the top of commit 3061ff6 on T15's views: 37,919 cells synthesized, 43,391 placed, 343 hold cells at the clock tree, global routing without overflow (setup +32.8 ps, hold -102.4 ps on routed estimates), a detailed route of 2 markers once the stored pin access points are cleared first (`flow/node/access_points.tcl`; with them the router crashed writing its own back), then one round of the repair stage: 306 slew buffers, 968 hold buffers, 6 far-leaf clock buffers (`flow/node/far_leaves.tcl`) and a full detailed route of every signal and clock net from guides (1 h 52 min, 0 markers). Sign-off run SN8 on it (`runs/node_routing.rst`, `signoff/pending`) shows the clock-net faults of N42 to N44 gone: no short, clock slew met, 1 corner-spacing marker between two signal nets against 95 beside held clock nets in SN7. Setup misses by 461.4 ps at SS: the slew repair put a buffer on the straight line between the pins of a net that the route stage had taken 43 um away, beyond the 20 um bridge to the old guides, and the part behind it kept 558.6 um of the incremental router's guides for pins 147.8 um apart. The repair stage now bridges such nets from up to 100 um and takes the old guides with the bridges unless the new ones are at most 1.25 times as long (commit ac72eb7); its first round so on N45's route (1 h 36 min, 0 markers) read setup -71.5 ps at SS on 84 endpoints and hold -22.1 ps at FF on its extraction, not signed off. What is left lies in the hub: clock arrivals inside one unit spread by up to 90 ps (delta tree 712.5 to 801.2 ps at SS, against a common stem of 125 ps, so the 5% derates add up to 65 ps more between branches), and nets of the row channel that the route stage took round (net19088: 324 um of guide for pins 103 um apart) and that the repair judges on placement estimates once it resizes their drivers. Estimating them from the global router's paths in the repair session (experiment E21) crashed OpenROAD. Hold misses by 16.1 ps at FF on the estimate store's write registers, port skew by 1.7 ps on 29 port registers, and 9 scan_in ports reach their tile without a buffer, which the clock-tree stage's restitch caused and now avoids (commit bb1f10f). Flat timing of N45's and T15's final netlists (`make figures-flat-timing`) also misses across a tile: 69.8 ps at SS from a lane's pilot port register into its tile, which the tile's Liberty view at sign-off does not show. Run N46 (flow of commit 130763f, with the scan_in restitch of bb1f10f) repeats N45 through global routing and leaves 3 markers after detailed routing (the 2 M2 shorts of N45 against a held clock net, and 1 M4 spacing marker at an SRAM pin), which the repair stage's full route replaces by 2 spacing markers against the notch's obstruction; that round reads setup -132.6 ps at SS on 155 endpoints, hold -8.1 ps at FF and 366 slew pins. The last-repair stage (`make node-fix`) comes between Vt recovery and the final stage: port registers early against the mean clock get a pad (73 on N45's bridged round), capture clocks a pad where hold allows (6), routed slew a BUFx12f, then setup and hold repair, and only the changed nets are routed again on their old guides (`flow/node/guides.tcl`). Without old guides it read setup -140.6 ps on N45's bridged round (E22, 0 markers, hold met, 382 slew pins); with them and the routed-slew step its incremental global routing of 1,338 nets had not ended after 75 minutes (E24), and with the congestion iterations bounded to 20 it was still routing when stopped after 11 minutes (E25), and after 15 minutes without the halfway buffers (E26), against about three minutes without the step (E23); so the step is off (`NODE_FIX_ROUTED_SLEW=0`), and the slew misses stay until its nets are routed another way, for instance on their old guides without the incremental router, which it takes anyway for most of them. `flow/node/guides.tcl` repeats the repair stage's inline rule for old guides; the repair stage is to source it once its own stamp changes for another reason, since that change alone would make N46's repair stage run again. In the hub, a slot gate's registers are clocked about 100 ps before the column units' relay registers that feed them (655.0 against 761.8 ps at SS in E22), which the clock-tree stage balanced on placement estimates only, and the relay registers sit about 350 um from the hub. Next: N46's repair and Vt stages, the last-repair stage on it, and a full sign-off with DRC, which takes more than an hour at the top; then the gated registers' clock balance on the routed clock and the relay registers' placement.
 - The node bench's runs take about 90 s in all (run V8), over the 40 s at which the sign-off command notes that gatesim and mutants grow slow (the mutants check took 26 minutes on 3 cores).
 - The node's clock is a designed distribution (specification, section Clocking): a stem from the clock port on the south edge, equal lines to the tap units, the tiles' clock pins on the line ends and offset chains that track the tile's mean register arrival from SS to FF. Routed with the signals it detoured through the congestion beside the hub (run N30: line ends 483 to 905 ps against about 400 at the clock tree). Its nets above the leaves are now routed first and alone (`make node-clocks`), the lines are trimmed on that routing's extraction, and the nets are held as special wiring through global and detailed routing (review finding R3, in part; run N31: line ends 430 to 459 ps, each tile's clock within -38 to +22 ps of its target). The units and tiles are now trimmed on the same extraction, the gates of a crowded offset stage hang on a small tree of their own, and slow gates are ICGx4 (run N33). Only the clock nets that the trim changed are routed again, which leaves the line ends within 30 ps (run N34; 39 ps in N33 with every net routed again), though the pads' legalization still moves the cells of 1,163 of the 1,350 nets. The groups' gates are padded with 545 BUFx2 cells at the clock tree.
 - The node is routed to GDS again: N38 routes globally without overflow (the M6 capacity script, commit 6a19265) and in detail with one marker, and the repair stage now reroutes the repaired node in full from the route stage's guides, where the incremental router had sent the repaired delta-tree nets round the row channel (N38: -478.5 ps; `runs/node_routing.rst`, sections on N38 to N42). N42 is that repair, Vt recovery, the final stage and GDS; its extraction reads setup -104.0 ps and hold +3.8 ps at FF.
